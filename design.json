@@ -24,6 +24,7 @@
     "rtl/hjp_sram_256x128.sv",
     "rtl/hjp_sram_256x64.sv",
     "rtl/hjp_sram_64x256.sv",
+    "rtl/hjp_sram_port.sv",
     "rtl/hjp_stage.sv",
     "rtl/hjp_sync.sv",
     "rtl/hjp_tap.sv"

@@ -205,22 +205,49 @@ may be split over two beats.
 Drop and refetch
 ^^^^^^^^^^^^^^^^
 
-The response channel has no ready. When the match output stalls, lines park in a 64-line buffer and pairs
-wait in a 256-beat staging buffer. A line that finds no room is dropped before any of its pairs is
-emitted, the probe's skip count becomes the larger of its value and the line's hop index, and the probe
-is marked for refetch. A refetch requests the head line again with hop index 0 and walks the chain with
-the pairs of lines whose hop index is below the skip count suppressed. Refetches are issued only while
-fewer than 16 lines are parked. New tuples are not taken while more than 48 lines are parked or staging
-holds 192 beats or more. The hold is decided one cycle ahead, so one more beat can be taken in the cycle
-in which a threshold is crossed.
+The response channel has no ready. A line completes in the cycle after its context read when its hop,
+if it has a next pointer, finds room in the four-entry hop queue and its pairs, if they could fill a
+beat, find a place for that beat. Line 15 with a next pointer also needs a long-chain reservation
+(below). Whether the pairs could fill a beat is decided from the slots whose valid bit is set and whose
+hop index is not below the skip count, not from the key compare, counted with the pairs of the same
+batch already held for a partial beat. A line whose valid slots could fill a beat therefore needs a
+place even when none of its keys match. A beat of the batch at the output has a place when it can go
+straight to the output, or when staging, which holds 256 beats, has room and holds no pair of the next
+batch. A beat of the next batch has a place when staging has room.
+
+A line that cannot complete parks or is dropped. Parking holds 64 lines. It is a pool, not a FIFO: a line
+takes any free entry, and parked lines are tried again in round robin in the cycles that arriving lines
+leave free, and complete in any order. A parked line is decided on its stored key matches rather than on
+its valid slots, and one that still cannot complete stays where it is. A line may park when its probe
+holds a long-chain reservation (below), or when it belongs to the batch at the output and the lines
+parked without a reservation plus the reservations held are fewer than 64. Any other line is dropped
+before any of its pairs is emitted, the probe's skip count becomes the larger of its value and the line's
+hop index, and the probe is marked for refetch. A refetch requests the head line again with hop index 0
+and walks the chain with the pairs of lines whose hop index is below the skip count suppressed. Refetches
+are issued only while fewer than 16 lines are parked. New tuples are not taken while more than 48 lines
+are parked or staging holds 192 beats or more. The hold is decided one cycle ahead, so one more beat can
+be taken in the cycle in which a threshold is crossed.
 
 Past hop index 15 the skip count can no longer tell the lines apart, so a line past line 15 must never
-be dropped (line 15 itself may be). A probe that reaches line 15 with a next pointer takes one of 8
-long-chain reservations, which keeps one parking entry for that probe until it retires, and counts in
-LONG_CHAINS. A reservation is taken only by a probe of the oldest open batch, and only while the lines
-parked without a reservation plus the reservations held stay below 64, so that the reserved entry
-exists. Otherwise line 15 is dropped for refetch as above, and the probe tries again when the refetch
-walk reaches line 15.
+be dropped (line 15 itself may be). A probe past line 15 therefore holds one of 8 long-chain
+reservations until it retires. The reservation keeps one parking entry for the probe, so every line of
+that probe that cannot complete parks. Each reservation taken counts once in LONG_CHAINS. A probe gets
+one in two ways:
+
+- Its line 15 arrives with a next pointer while the probe holds none. The line takes a reservation if
+  the lines parked without a reservation plus the reservations held are fewer than 64, and if at least
+  one reservation is free for a probe of the batch at the output, or at least four for a probe of the
+  next batch. Otherwise line 15 is dropped for refetch as above, with skip count 15.
+- A probe marked for refetch with skip count 15 books a reservation before its refetch request is
+  issued, and is refetched only then. The booking needs, in the core cycle before it, at least three
+  free reservations for a probe of the batch at the output, or at least six for a probe of the next
+  batch, and at most 60 lines parked without a reservation plus reservations held. Otherwise the probe
+  is passed over and tried again at a later visit of the refetch scan. The walk then reaches line 15
+  with the reservation already held.
+
+The next batch can thus hold at most five reservations, and the batch at the output always has three
+that the next batch cannot take. This matters because lines of the next batch may wait in parking until
+the batch at the output closes.
 
 Room in parking and staging is decided for each line against the lines and pairs already decided and
 still on their way in, as for the hop queue, so two lines decided in consecutive cycles never take the
@@ -242,11 +269,14 @@ with ``m_axis_tkeep`` all zero when no pair is pending. Every pair of the next b
 
 The engine keeps two batches open: after a ``tlast`` beat it takes the next batch's tuples at once,
 while the earlier batch drains. Pairs of the next batch are held in staging until the earlier batch's
-last beat has left; lines of the next batch that cannot be staged are dropped for refetch, not parked.
-While staging holds pairs of the next batch, the earlier batch's pairs and its last beat bypass staging:
-they go straight to the output when it is ready, or the line parks.
-Ingest stops after a second ``tlast`` beat until the first batch's last beat has left. A ``tlast``
-beat with no tuple present is legal and ends the batch.
+last beat has left. Lines of the next batch that cannot be staged are dropped for refetch, unless their
+probe holds a long-chain reservation, in which case they park. While staging holds pairs of the next
+batch, the earlier batch's pairs and its last beat bypass staging: they go straight to the output when
+it is ready, or the line parks.
+
+Ingest stops after a second ``tlast`` beat until the first batch's last beat has left. When that beat
+leaves at core edge E, ``s_axis_tready`` rises after edge E+1 at the earliest, so the next ingest beat is
+taken at edge E+2 at the earliest. A ``tlast`` beat with no tuple present is legal and ends the batch.
 
 Response timing
 ^^^^^^^^^^^^^^^
@@ -328,8 +358,35 @@ ignore writes.
      - 0
      - [15:0] bits [47:32] as captured by the last low-word read of counter i; a write sets bits [47:32]
 
-Counters, 48 bits each, wrapping. Software may preset or clear them; an event in the cycle of a write is
-lost. The high-word shadow is per counter.
+Counters, 48 bits each, wrapping. The high-word shadow is per counter. Events pass through two
+registers on their way to the counters, so an event is in the count from a fixed edge after the edge at
+which it is seen at a port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counters
+     - Event at edge N
+     - Counted from edge
+   * - TUPLES, PROTOCOL_ERRORS
+     - ingest beat taken
+     - N+2
+   * - PAIRS
+     - match beat taken
+     - N+2
+   * - HOPS, REFETCHES
+     - read request taken
+     - N+2
+   * - LINES
+     - response sampled
+     - N+3
+   * - STALE, DROPS, LONG_CHAINS
+     - response sampled
+     - N+4
+
+A refetch's booking counts in LONG_CHAINS two edges after the booking. When a line takes a reservation
+in the cycle of a booking, one of the two is counted an edge later. Software may preset or clear a
+counter; a write loses the events that would have reached that counter at the same edge.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +411,7 @@ lost. The high-word shadow is per counter.
      - refetch requests issued
    * - 5
      - LONG_CHAINS
-     - long-chain reservations taken
+     - long-chain reservations taken by a line 15 or booked by a refetch
    * - 6
      - STALE
      - stale lines dropped
@@ -366,15 +423,18 @@ lost. The high-word shadow is per counter.
      - lines dropped for refetch
 
 STATUS.idle is set when no tuple is in the engine, no probe is outstanding, every queue and buffer is
-empty, and no partial beat or batch's last beat is pending. It says nothing of the NIC's lines in flight after a reset.
+empty, and no partial beat or batch's last beat is pending. A tuple or a batch end counts as in the
+engine from the core edge at which its ingest beat is taken, so a STATUS read performed after that edge
+shows idle clear. STATUS.idle says nothing of the NIC's lines in flight after a reset.
 
 Register accesses during traffic
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A register access is performed in the core domain at one core cycle. A counter read returns the count at
-that cycle. Clearing CTRL.enable stops ingest after the beat in progress, and the probes already taken
-complete. TABLE_BASE, TABLE_MASK and MULT may be written only while CTRL.enable is clear and STATUS.idle
-is set. A tuple hashed while one of them changes gets a head line from any mix of old and new values.
+that cycle, which holds each event from the edge given with the counters. Clearing CTRL.enable stops
+ingest after the beat in progress, and the probes already taken complete. TABLE_BASE, TABLE_MASK and MULT
+may be written only while CTRL.enable is clear and STATUS.idle is set. A tuple hashed while one of them
+changes gets a head line from any mix of old and new values.
 
 TAP and MBIST
 -------------
@@ -437,8 +497,10 @@ Where requests meet
        the other bank
    * - A response and a refetch's context read on one bank
      - the response wins; the refetch waits
-   * - Two long-chain reservations for the last free one in one cycle
-     - at most one line is processed per cycle, so the order of arrival decides
+   * - Two lines at line 15 for the last free long-chain reservation
+     - one line is decided per cycle, so the line decided first takes it
+   * - A line taking a long-chain reservation in the cycle of a refetch's booking
+     - both get one, because a booking needs three free in the cycle before
    * - A line arrives for a context whose refetch is pending
      - stale (the context is not waiting)
    * - Register write during traffic

@@ -136,9 +136,12 @@ module hjp
   logic                              update_drop;
   logic [HOP_W-1:0]                  update_skip;
   logic                              update_reserve;
+  logic                              update_release;
   logic [CONTEXTS-1:0]               refetch_marks;
   logic [CONTEXTS-1:0]               refetch_long;
   logic                              reservation_open;
+  logic                              reservation_open_next;
+  logic [CONTEXTS-1:0]               context_epoch;
   logic                              refetch_book;
   logic [CTX_W-1:0]                  book_context;
   logic [3:0]                        reservations;
@@ -420,13 +423,14 @@ module hjp
     .update_drop(update_drop),
     .update_skip(update_skip),
     .update_reserve(update_reserve),
+    .update_release(update_release),
     .free_valid(free_valid),
     .free_tag(free_tag),
     .allocate(allocate),
     .allocate_epoch(allocate_epoch),
-    .reservation_open(reservation_open),
     .refetch_marks(refetch_marks),
     .refetch_long(refetch_long),
+    .context_epoch(context_epoch),
     .refetch_issue(refetch_taken),
     .refetch_context(refetch_context),
     .book(refetch_book),
@@ -500,9 +504,12 @@ module hjp
     .reset(reset),
     .marks(refetch_marks),
     .long_marks(refetch_long),
+    .epochs(context_epoch),
+    .out_epoch(out_epoch),
     .enable(parked_count < 7'd16),
     .cfg_base(cfg_base),
     .reservation_open(reservation_open),
+    .reservation_open_next(reservation_open_next),
     .read_valid(refetch_read),
     .read_context(refetch_context),
     .read_grant(refetch_grant),
@@ -568,9 +575,11 @@ module hjp
     .update_drop(update_drop),
     .update_skip(update_skip),
     .update_reserve(update_reserve),
+    .update_release(update_release),
     .reservations(reservations),
     .refetch_book(refetch_book),
     .reservation_open(reservation_open),
+    .reservation_open_next(reservation_open_next),
     .retire(retire),
     .retire_epoch(retire_epoch),
     .hop_count(hop_count),

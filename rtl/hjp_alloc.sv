@@ -1,8 +1,7 @@
 // Context state in flops. Each of the 512 contexts is free, waiting for its line, holding a parked
 // line, or marked for refetch, and keeps a skip count and its batch epoch. The response pipeline reads
 // a context with the registered tag and writes the outcome of the line two cycles later. One free tag
-// per bank is found ahead of use. The eight long-chain reservations are a table of context numbers; a
-// probe dropped at hop index 15 is offered for refetch only while it can book one ahead of its walk.
+// per bank is found ahead of use. The eight long-chain reservations are a table of context numbers.
 module hjp_alloc
   import hjp_pkg::*;
 (
@@ -26,6 +25,7 @@ module hjp_alloc
   input  logic                       update_drop,
   input  logic [HOP_W-1:0]           update_skip,
   input  logic                       update_reserve,
+  input  logic                       update_release,
 
   // Allocation, one per bank
   output logic [1:0]                 free_valid,
@@ -34,9 +34,9 @@ module hjp_alloc
   input  logic [1:0]                 allocate_epoch,
 
   // Refetch
-  input  logic                       reservation_open,
   output logic [CONTEXTS-1:0]        refetch_marks,
   output logic [CONTEXTS-1:0]        refetch_long,
+  output logic [CONTEXTS-1:0]        context_epoch,
   input  logic                       refetch_issue,
   input  logic [CTX_W-1:0]           refetch_context,
   input  logic                       book,
@@ -93,7 +93,6 @@ module hjp_alloc
   logic [RESERVATIONS-1:0]              book_slot;
   logic [RESERVATIONS-1:0]              read_match;
   logic [RESERVATIONS-1:0]              release_match;
-  logic                                 release_holder;
   logic                                 take;
   logic                                 long_chain_owed;
 
@@ -186,7 +185,7 @@ module hjp_alloc
     assign free[c] = state[c] == FREE;
     assign waiting[c] = state[c] == WAITING;
     assign refetch_long[c] = (state[c] == REFETCH) & (skip[c] == '1);
-    assign refetch_marks[c] = (state[c] == REFETCH) & (reservation_open | (skip[c] != '1));
+    assign refetch_marks[c] = state[c] == REFETCH;
   end
 
   // Response read, a tree of AND-OR selects by the three digits of the context number
@@ -222,8 +221,6 @@ module hjp_alloc
     assign release_match[h] = holder_valid[h] & (holder[h] == update_context);
   end
 
-  assign release_holder = update_valid & update_retire & (|release_match);
-
   assign take = update_valid & update_reserve;
 
   always_comb begin
@@ -248,7 +245,7 @@ module hjp_alloc
       for (int h = 0; h < RESERVATIONS; h++) begin
         if ((take & take_slot[h]) | (book & book_slot[h])) begin
           holder_valid[h] <= 1'b1;
-        end else if (update_valid & update_retire & release_match[h]) begin
+        end else if (update_release & release_match[h]) begin
           holder_valid[h] <= 1'b0;
         end
       end
@@ -269,7 +266,7 @@ module hjp_alloc
     if (reset) begin
       reservations <= '0;
     end else begin
-      reservations <= reservations + 4'(take) + 4'(book) - 4'(release_holder);
+      reservations <= reservations + 4'(take) + 4'(book) - 4'(update_release);
     end
   end
 
@@ -319,6 +316,7 @@ module hjp_alloc
     end
   end
 
+  assign context_epoch = epoch;
   assign all_free = &free;
 
 endmodule

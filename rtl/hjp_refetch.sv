@@ -11,9 +11,12 @@ module hjp_refetch
 
   input  logic [CONTEXTS-1:0]   marks,
   input  logic [CONTEXTS-1:0]   long_marks,
+  input  logic [CONTEXTS-1:0]   epochs,
+  input  logic                  out_epoch,
   input  logic                  enable,
   input  logic [LINE_W-1:0]     cfg_base,
   input  logic                  reservation_open,
+  input  logic                  reservation_open_next,
 
   // Context word
   output logic                  read_valid,
@@ -36,11 +39,12 @@ module hjp_refetch
   localparam int GROUP_W = $clog2(GROUPS);
   localparam int MEMBER_W = $clog2(GROUP);
 
-  localparam logic [2:0] SCAN = 3'd0;
-  localparam logic [2:0] BOOK = 3'd1;
-  localparam logic [2:0] READ = 3'd2;
-  localparam logic [2:0] FORM = 3'd3;
-  localparam logic [2:0] REQUEST = 3'd4;
+  localparam logic [2:0] LOAD = 3'd0;
+  localparam logic [2:0] SCAN = 3'd1;
+  localparam logic [2:0] BOOK = 3'd2;
+  localparam logic [2:0] READ = 3'd3;
+  localparam logic [2:0] FORM = 3'd4;
+  localparam logic [2:0] REQUEST = 3'd5;
 
   logic [2:0]             phase;
   logic                   picked_long;
@@ -48,44 +52,61 @@ module hjp_refetch
   logic [MEMBER_W-1:0]    first;
   logic [GROUP-1:0]       group_marks;
   logic [GROUP-1:0]       group_long;
+  logic [GROUP-1:0]       group_epoch;
+  logic                   picked_epoch;
+  logic                   may_book;
+  logic [GROUP-1:0]       candidates;
   logic                   found;
   logic [MEMBER_W-1:0]    member;
   logic [BUCKET_W-1:0]    bucket;
 
   // Scan in strict rotation: a group is searched from the member after the last one taken, so a
-  // probe that keeps being dropped cannot starve the others of its group
-  assign group_marks = marks[group*GROUP +: GROUP] & ({GROUP{1'b1}} << first);
-  assign group_long = long_marks[group*GROUP +: GROUP];
+  // probe that keeps being dropped cannot starve the others of its group. A group's marks are
+  // registered in one cycle and searched in the next; they are loaded after a refetch is issued, so
+  // they never show the issued context still marked.
+  always_ff @(posedge clk) begin
+    if (phase == LOAD) begin
+      group_marks <= marks[group*GROUP +: GROUP];
+      group_long <= long_marks[group*GROUP +: GROUP];
+      group_epoch <= epochs[group*GROUP +: GROUP];
+    end
+  end
+
+  assign candidates = group_marks & ({GROUP{1'b1}} << first);
 
   hjp_find_first #(
     .WIDTH(GROUP)
   ) search (
-    .bits(group_marks),
+    .bits(candidates),
     .found(found),
     .index(member)
   );
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      phase <= SCAN;
+      phase <= LOAD;
       group <= '0;
       first <= '0;
     end else begin
       case (phase)
+        LOAD: begin
+          phase <= SCAN;
+        end
         SCAN: begin
           if (found & enable) begin
             phase <= BOOK;
             {group, first} <= {group, member} + 1'b1;
           end else begin
+            phase <= LOAD;
             group <= group + 1'b1;
             first <= '0;
           end
         end
         BOOK: begin
-          if (~picked_long | reservation_open) begin
+          if (~picked_long | may_book) begin
             phase <= READ;
           end else begin
-            phase <= SCAN;
+            phase <= LOAD;
           end
         end
         READ: begin
@@ -98,11 +119,11 @@ module hjp_refetch
         end
         REQUEST: begin
           if (request_taken) begin
-            phase <= SCAN;
+            phase <= LOAD;
           end
         end
         default: begin
-          phase <= SCAN;
+          phase <= LOAD;
         end
       endcase
     end
@@ -112,6 +133,7 @@ module hjp_refetch
     if (phase == SCAN) begin
       read_context <= {group, member};
       picked_long <= group_long[member];
+      picked_epoch <= group_epoch[member];
     end
   end
 
@@ -125,12 +147,15 @@ module hjp_refetch
 
   assign request_word = {4'd0, read_context, cfg_base + LINE_W'(bucket)};
 
-  // A probe dropped at hop index 15 books its long-chain reservation before the walk, or waits
-  assign book = (phase == BOOK) & picked_long & reservation_open;
+  // A probe dropped at hop index 15 books its long-chain reservation before the walk, or is passed
+  // over until one is free. A probe of the next batch books only while three more stay free for the
+  // batch at the output, whose close the next batch's long chains may be waiting for.
+  assign may_book = (picked_epoch == out_epoch) ? reservation_open : reservation_open_next;
+  assign book = (phase == BOOK) & picked_long & may_book;
   assign book_context = read_context;
 
   assign read_valid = phase == READ;
   assign request_valid = (phase == REQUEST) & enable;
-  assign idle = phase == SCAN;
+  assign idle = (phase == LOAD) | (phase == SCAN);
 
 endmodule

@@ -141,9 +141,11 @@ module hjp_req_arb
     end
   end
 
+  // The first free place takes the chosen word in every cycle, whether or not it is admitted, so the
+  // admission reaches only the count and the pops
   always_ff @(posedge clk) begin
     for (int p = 0; p < PLACES; p++) begin
-      if (take & (kept == 2'(p))) begin
+      if (kept == 2'(p)) begin
         place_word[p] <= take_word;
         place_kind[p] <= take_kind;
       end else if (fire & (p < PLACES - 1)) begin

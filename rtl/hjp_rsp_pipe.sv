@@ -38,10 +38,12 @@ module hjp_rsp_pipe
   output logic                          update_drop,
   output logic [HOP_W-1:0]              update_skip,
   output logic                          update_reserve,
+  output logic                          update_release,
 
   input  logic [3:0]                    reservations,
   input  logic                          refetch_book,
   output logic                          reservation_open,
+  output logic                          reservation_open_next,
   output logic                          retire,
   output logic                          retire_epoch,
 
@@ -121,15 +123,23 @@ module hjp_rsp_pipe
   logic                    reserved_before;
   logic [ROW_W-1:0]        probe;
   logic [3:0]              mask;
-  logic [3:0]              open_slots;
-  logic [1:0]              held;
   logic                    beat_possible;
   logic                    is_out;
   logic                    direct;
-  logic                    staged;
-  logic                    place_ok;
+  logic                    hop_room;
   logic                    next_valid;
-  logic                    hop_ok;
+  logic                    fresh_out;
+  logic [3:0]              fresh_open;
+  logic                    fresh_beat;
+  logic                    fresh_place;
+  logic                    fresh_next;
+  logic                    fresh_hop_ok;
+  logic                    fresh_complete;
+  logic                    parked_out;
+  logic [3:0]              parked_mask;
+  logic                    parked_beat;
+  logic                    parked_place;
+  logic                    parked_complete;
   logic [6:0]              park_budget;
   logic                    budget_down;
   logic                    budget_up;
@@ -139,7 +149,6 @@ module hjp_rsp_pipe
   logic                    take;
   logic                    long_drop;
   logic                    reserved_now;
-  logic                    active;
   logic                    admissible;
   logic                    complete;
   logic                    park;
@@ -216,38 +225,50 @@ module hjp_rsp_pipe
   assign epoch = fresh_valid ? read_epoch : parked_epoch;
   assign reserved_before = fresh_valid ? read_reserved : parked_reserved;
   assign probe = fresh_valid ? context_word[KEY_W +: ROW_W] : parked_line[META_PROBE +: ROW_W];
-  assign mask = fresh_valid ? fresh_mask : parked_line[META_MASK +: 4];
+  assign mask = fresh_valid ? fresh_mask : parked_mask;
   assign hop = tag[TAG_W-1:CTX_W];
 
   // Pairs. A full beat leaves when the epoch's held pairs and the line's reach four. The outcome is
   // decided on the valid slots that are not suppressed, before the compare ends: a line that might
   // fill a beat completes only if a beat would have a place. The match mask itself goes only to the
-  // packer and into a parked line.
-  assign held = fill[epoch];
-  assign open_slots = fresh_valid ? fresh_data[439:436] & {4{~suppress}} : mask;
-  assign beat_possible = four_with(open_slots, held);
+  // packer and into a parked line. An arriving line and a parked line are decided apart, so that
+  // parking's read data never reaches the park and drop logic.
   assign is_out = epoch == out_epoch;
   assign direct = is_out & output_credit;
-  assign staged = stage_room & ~(is_out & stage_has_next);
-  assign place_ok = direct | staged;
+  assign hop_room = hop_count != 3'(HOP_QUEUE_DEPTH);
 
-  // Hop or retire
-  assign next_valid = next[LINE_W];
-  assign hop_ok = ~next_valid | (hop_count != 3'(HOP_QUEUE_DEPTH));
+  // Arriving line
+  assign fresh_out = read_epoch == out_epoch;
+  assign fresh_open = fresh_data[439:436] & {4{~suppress}};
+  assign fresh_beat = four_with(fresh_open, fill[read_epoch]);
+  assign fresh_place = (fresh_out & output_credit) | (stage_room & ~(fresh_out & stage_has_next));
+  assign fresh_next = fresh_data[435];
+  assign fresh_hop_ok = ~fresh_next | hop_room;
 
-  // Long chains: past hop index 15 a line must never be dropped
+  // Long chains: past hop index 15 a line must never be dropped. A line of the next batch leaves
+  // three reservations to the batch at the output (see hjp_refetch).
   assign ordinary_room = park_budget != '0;
-  assign long_line = fresh_live & (hop == LAST_HOP) & next_valid & ~read_reserved;
-  assign take = long_line & ~reservations_full & ordinary_room;
+  assign long_line = fresh_live & (fresh_tag[TAG_W-1:CTX_W] == LAST_HOP) & fresh_next & ~read_reserved;
+  assign take = long_line & ordinary_room
+              & (fresh_out ? ~reservations_full : (reservations < 4'(RESERVATIONS - 3)));
   assign long_drop = long_line & ~take;
-  assign reserved_now = reserved_before | take;
+  assign reserved_now = read_reserved | take;
 
-  // Outcome
-  assign active = fresh_live | parked_valid;
-  assign complete = active & hop_ok & ~long_drop & (~beat_possible | place_ok);
-  assign admissible = reserved_now | (is_out & ordinary_room);
-  assign park = fresh_live & ~complete & ~long_drop & admissible;
-  assign drop = fresh_live & ~complete & ~park;
+  assign fresh_complete = fresh_live & fresh_hop_ok & ~long_drop & (~fresh_beat | fresh_place);
+  assign admissible = reserved_now | (fresh_out & ordinary_room);
+  assign park = fresh_live & ~fresh_complete & ~long_drop & admissible;
+  assign drop = fresh_live & ~fresh_complete & ~park;
+
+  // Parked line
+  assign parked_out = parked_epoch == out_epoch;
+  assign parked_mask = parked_line[META_MASK +: 4];
+  assign parked_beat = four_with(parked_mask, fill[parked_epoch]);
+  assign parked_place = (parked_out & output_credit) | (stage_room & ~(parked_out & stage_has_next));
+  assign parked_complete = parked_valid & (~parked_line[435] | hop_room) & (~parked_beat | parked_place);
+
+  assign complete = fresh_complete | parked_complete;
+  assign next_valid = next[LINE_W];
+  assign beat_possible = fresh_valid ? fresh_beat : parked_beat;
 
   assign update_valid = complete | park | drop;
   assign update_context = tag[CTX_W-1:0];
@@ -257,6 +278,7 @@ module hjp_rsp_pipe
   assign update_drop = drop;
   assign update_skip = (hop > read_skip) ? hop : read_skip;
   assign update_reserve = take;
+  assign update_release = update_retire & reserved_before;
 
   assign retire = update_retire;
   assign retire_epoch = epoch;
@@ -269,7 +291,7 @@ module hjp_rsp_pipe
   assign pack_mask = mask;
   assign pack_probe = probe;
   assign pack_direct = direct;
-  assign direct_possible = active & direct & beat_possible;
+  assign direct_possible = (fresh_live | parked_valid) & direct & beat_possible;
 
   // Parking
   assign park_write = park;
@@ -277,14 +299,14 @@ module hjp_rsp_pipe
   assign park_epoch = epoch;
   assign park_reserved = reserved_now;
   assign park_read_allow = ~arrive_valid & ~park;
-  assign park_release = parked_valid & complete;
+  assign park_release = parked_complete;
 
   assign reservations_full = reservations == 4'(RESERVATIONS);
 
   // Parking entries left for ordinary lines: 64 less the lines parked without a reservation and the
   // reservations taken. A decision moves it by at most one and a booking takes one more.
   assign budget_down = (park & ~reserved_now) | take;
-  assign budget_up = (update_retire & reserved_before) | (park_release & ~parked_reserved);
+  assign budget_up = update_release | (parked_complete & ~parked_reserved);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -299,8 +321,10 @@ module hjp_rsp_pipe
   always_ff @(posedge clk) begin
     if (reset) begin
       reservation_open <= 1'b0;
+      reservation_open_next <= 1'b0;
     end else begin
       reservation_open <= (reservations < 4'(RESERVATIONS - 2)) & (park_budget > 7'd3);
+      reservation_open_next <= (reservations < 4'(RESERVATIONS - 5)) & (park_budget > 7'd3);
     end
   end
 
