@@ -1,4 +1,4 @@
-# hjp: synthesis through placement and an early clock tree
+# hjp: RTL to GDS
 
 SHELL := /bin/bash
 TOP := hjp
@@ -18,25 +18,31 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 RTL_FILES := rtl/hjp_pkg.sv $(filter-out rtl/hjp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC := constraints/hjp_func.sdc
+SDC_FLOW := constraints/hjp_flow.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 VIEWS := flow/platform.tcl flow/views.tcl flow/design.tcl
+BACKEND := $(VIEWS) flow/backend.tcl
 
 YOSYS ?= yosys
 OPENROAD ?= openroad -exit -no_init
-STAGE_ENV = BUILD_DIR=$(BUILD) TOP=$(TOP) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) \
+STAGE_ENV = BUILD_DIR=$(BUILD) TOP=$(TOP) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) SDC_FLOW=$(SDC_FLOW) \
   PLACE_DENSITY=$(PLACE_DENSITY) FAST_PLACE=$(FAST_PLACE)
 
-.PHONY: all synth floorplan scan pdn place cts_trial count ci ci-flow check-floorplan clean-flow stitch scan-shift reset-x reset-x-synth picture FORCE
+.PHONY: all synth floorplan scan pdn place cts grt route final gds signoff bumps check-bumps count ci ci-flow check-floorplan clean-flow stitch scan-shift reset-x reset-x-synth picture FORCE
 .DELETE_ON_ERROR:
 
-all: cts_trial
+all: gds
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/2_scan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
-cts_trial: $(BUILD)/5_cts_trial.odb
+cts: $(BUILD)/5_1_cts.odb
+grt: $(BUILD)/5_2_grt.odb
+route: $(BUILD)/5_3_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 
 # Each stage has a stamp holding a hash of what it reads (files and settings).
 # The stamp is rewritten only when the hash changes, so a stage reruns only when
@@ -62,8 +68,20 @@ $(BUILD)/3_pdn.hash: $(BUILD)/2_scan.odb FORCE
 $(BUILD)/4_place.hash: $(BUILD)/3_pdn.odb FORCE
 	$(call stamp,$< flow/place.tcl $(VIEWS) $(SDC_FILES),$(PLACE_DENSITY) $(FAST_PLACE))
 
-$(BUILD)/5_cts_trial.hash: $(BUILD)/4_place.odb FORCE
-	$(call stamp,$< flow/cts_trial.tcl $(VIEWS) $(SDC_FILES),)
+$(BUILD)/5_1_cts.hash: $(BUILD)/4_stitch.odb FORCE
+	$(call stamp,$< flow/cts.tcl flow/clock_tree.tcl $(BACKEND) $(SDC_FILES),)
+
+$(BUILD)/5_2_grt.hash: $(BUILD)/5_1_cts.odb FORCE
+	$(call stamp,$< flow/grt.tcl $(BACKEND) $(SDC_FILES),)
+
+$(BUILD)/5_3_route.hash: $(BUILD)/5_2_grt.odb FORCE
+	$(call stamp,$< flow/route.tcl $(BACKEND),)
+
+$(BUILD)/6_final.hash: $(BUILD)/5_3_route.odb FORCE
+	$(call stamp,$< flow/final.tcl $(BACKEND),)
+
+$(BUILD)/6_gds.hash: $(BUILD)/6_final.odb FORCE
+	$(call stamp,$(BUILD)/6_final.def scripts/stream_gds.sh,)
 
 # Stages
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.hash
@@ -88,9 +106,24 @@ $(BUILD)/4_place.odb: $(BUILD)/4_place.hash
 	$(STAGE_ENV) $(OPENROAD) flow/place.tcl > $(BUILD)/logs/4_place.log 2>&1 || (tail -20 $(BUILD)/logs/4_place.log; false)
 	@head -12 $(BUILD)/reports/place.txt
 
-$(BUILD)/5_cts_trial.odb: $(BUILD)/5_cts_trial.hash
-	$(STAGE_ENV) $(OPENROAD) flow/cts_trial.tcl > $(BUILD)/logs/5_cts_trial.log 2>&1 || (tail -20 $(BUILD)/logs/5_cts_trial.log; false)
-	@head -8 $(BUILD)/reports/cts_trial.txt
+$(BUILD)/5_1_cts.odb: $(BUILD)/5_1_cts.hash
+	$(STAGE_ENV) $(OPENROAD) flow/cts.tcl > $(BUILD)/logs/5_1_cts.log 2>&1 || (tail -20 $(BUILD)/logs/5_1_cts.log; false)
+	@head -12 $(BUILD)/reports/5_1_cts.txt
+
+$(BUILD)/5_2_grt.odb: $(BUILD)/5_2_grt.hash
+	$(STAGE_ENV) $(OPENROAD) flow/grt.tcl > $(BUILD)/logs/5_2_grt.log 2>&1 || (tail -20 $(BUILD)/logs/5_2_grt.log; false)
+	@head -12 $(BUILD)/reports/5_2_grt.txt
+
+$(BUILD)/5_3_route.odb: $(BUILD)/5_3_route.hash
+	$(STAGE_ENV) $(OPENROAD) flow/route.tcl > $(BUILD)/logs/5_3_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_3_route.log; false)
+	@grep -E "Total wire length|Total number of vias|violations" $(BUILD)/logs/5_3_route.log | tail -4
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.hash
+	$(STAGE_ENV) $(OPENROAD) flow/final.tcl > $(BUILD)/logs/6_final.log 2>&1 || (tail -20 $(BUILD)/logs/6_final.log; false)
+	@grep -E "^fill cells" $(BUILD)/logs/6_final.log
+
+$(BUILD)/6_final.gds: $(BUILD)/6_gds.hash
+	scripts/stream_gds.sh $(BUILD) > $(BUILD)/logs/6_gds.log 2>&1 || (tail -20 $(BUILD)/logs/6_gds.log; false)
 
 # Trial synthesis with another lane count (make count LANES=1): a copy of the
 # package with LANES changed, in a folder of its own
@@ -165,7 +198,35 @@ picture:
 	  $(OPENROAD) scripts/write_boxes.tcl > $(BUILD)/logs/picture.log 2>&1
 	$${PYTHON_EXE:-python3} scripts/layout_png.py $(BUILD)/picture_boxes.txt runs/layout_place.png
 
+# Feed points of the bump array for the sign-off configuration
+bumps: $(BUILD)/3_pdn.odb
+	{ echo "# Feed points of the bump array under the M9 straps, written by flow/pdn.tcl"; \
+	  echo "# (make bumps copies them here; make check-bumps compares)"; \
+	  cat $(BUILD)/bump_sources.toml; } > signoff/hjp.bumps.toml
+
+check-bumps: $(BUILD)/3_pdn.odb
+	@tail -n +3 signoff/hjp.bumps.toml | cmp -s - $(BUILD)/bump_sources.toml \
+	  && echo "check-bumps PASS" || { echo "check-bumps FAIL: signoff/hjp.bumps.toml differs from the grid's bumps"; false; }
+
+# RTL to GDS, the full sign-off run and the project's own checks. Every part
+# runs; the target fails if any fails.
+SIGNOFF_OUT ?= build/signoff/hjp
+OWN_CHECKS := check-bumps own-checks scan-shift-final mbist-tap-final reset-x-final
+
+signoff: gds
+	@mkdir -p $(BUILD)/reports
+	@status=0; \
+	signoff run signoff/hjp.toml --out $(SIGNOFF_OUT) -j 4 > $(BUILD)/logs/signoff.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|OPEN|NOTE) |^SIGNOFF" $(BUILD)/logs/signoff.log; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(BUILD)/logs/$$check.log 2>&1 && result=PASS || { result=FAIL; status=1; }; \
+	  echo "$$check $$result"; \
+	done; \
+	exit $$status
+
 clean-flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/*.hash $(BUILD)/logs $(BUILD)/reports
 
 -include model/model.mk
+-include flow/checks.mk
+-include flow/gls.mk

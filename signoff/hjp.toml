@@ -1,10 +1,15 @@
-include = "signoff/hjp.limits.toml"
+include = ["signoff/hjp.limits.toml", "signoff/hjp.bumps.toml", "signoff/hjp.crossings.toml"]
 design = "design.json"
 patience = 4
 
+# The database judged; -D odb=PATH reads an earlier stage's while the layout
+# is under way
+[vars]
+odb = "build/hjp/6_final.odb"
+
 [files]
 synth = "build/hjp/1_synth.v"
-odb = "build/hjp/6_final.odb"
+odb = "$odb"
 gds = "build/hjp/6_final.gds"
 
 # Modes, func first
@@ -40,3 +45,15 @@ model = ["models/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
+
+# Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, where a chain passes between clk and reg_clk or between distant branches of the tree"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by placement after synthesis; the RTL ties scan_out low and leaves scan_in unread, and the clock gates' test enables are taken to scan_en in the scan step"

@@ -1,0 +1,274 @@
+# Clock tree procedures: leaf clock gates, SRAM clock pins and the trunk rule
+
+proc clock_gates {} {
+  set gates {}
+  foreach inst [$::block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+proc center_of {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Halves a list of sink pins across its longer side until each part is small enough
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [center_of $sink] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach sink $sinks {
+    lappend keyed [list [lindex [center_of $sink] $axis] $sink]
+  }
+  set sorted {}
+  foreach pair [lsort -real -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 $half-1] $limit] [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+# Each clock gate drives at most `limit` sinks, from a copy placed amid them.
+# A gate then sits at the leaves, so that its clock pin arrives with the
+# registers rather than a subtree earlier.
+proc split_clock_gates {limit master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  foreach gate [clock_gates] {
+    set output [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    set groups [split_sinks $sinks $limit]
+    set copy 0
+    foreach group $groups {
+      if {$copy == 0} {
+        set inst $gate
+        $inst swapMaster $master
+        set net $output
+      } else {
+        set name "[$gate getName]_leaf$copy"
+        set inst [odb::dbInst_create $::block $master $name]
+        set net [odb::dbNet_create $::block "${name}_gclk"]
+        foreach pin {CLK ENA SE} {
+          [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$inst findITerm GCLK] connect $net
+        foreach sink $group {
+          $sink disconnect
+          $sink connect $net
+        }
+      }
+      set xs {}
+      set ys {}
+      foreach sink $group {
+        lassign [center_of $sink] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set x [expr {round([tcl::mathfunc::max {*}$xs] / 2.0 + [tcl::mathfunc::min {*}$xs] / 2.0)}]
+      set y [expr {round([tcl::mathfunc::max {*}$ys] / 2.0 + [tcl::mathfunc::min {*}$ys] / 2.0)}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr copy
+    }
+  }
+}
+
+# The clock port behind a net, through buffers; empty where another cell drives it
+proc buffered_root {net} {
+  for {set hops 0} {$hops < 64} {incr hops} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# SRAM clock pins leave the clk net during tree synthesis. Otherwise the tree
+# builder gives them a tree of their own that runs early against the
+# registers. They are hung on the register tree's leaves afterwards.
+proc detach_sram_clocks {} {
+  set pins {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    if {[buffered_root $net] ne "clk"} {
+      error "[$inst getName] is clocked from [$net getName], not from the clk pin through buffers"
+    }
+    lappend pins $pin
+    $pin disconnect
+  }
+  return $pins
+}
+
+# Leaf buffers of the register tree: {instance net x y}
+proc register_leaves {} {
+  set leaves {}
+  foreach inst [$::block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set flops 0
+    foreach sink [$net getITerms] {
+      if {[string match {[SD]*F*} [[[$sink getInst] getMaster] getName]]} {
+        incr flops
+      }
+    }
+    if {!$flops || [buffered_root $net] ne "clk"} continue
+    lassign [$inst getLocation] x y
+    lappend leaves [list $inst $net $x $y]
+  }
+  return $leaves
+}
+
+# Each pin takes the clock from the nearest leaf buffer of the register tree
+# that has fewer than `share` such pins already, so that no leaf runs late
+# under the extra load
+proc attach_leaf_clocks {pins share} {
+  set leaves [register_leaves]
+  array set taken {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] - x y
+    set best ""
+    set best_distance 1e30
+    foreach leaf $leaves {
+      lassign $leaf inst net leaf_x leaf_y
+      if {[info exists taken($net)] && $taken($net) >= $share} continue
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no register leaf left for [[$pin getInst] getName]"
+    }
+    $pin connect $best
+    incr taken($best)
+    if {[[[$pin getInst] getMaster] isBlock]} {
+      puts "[[$pin getInst] getName] clock from [$best getName]"
+    }
+  }
+}
+
+# Clock gates' outputs leave their nets during tree synthesis, so that the
+# tree builder takes each gate's clock pin as a leaf, level with the registers.
+# With the outputs connected it balances each gate with its subtree's delay,
+# and the gates' clock pins ran 70 to 160 ps ahead of the registers.
+proc detach_gate_outputs {} {
+  set outputs {}
+  foreach gate [clock_gates] {
+    set pin [$gate findITerm GCLK]
+    lappend outputs $pin [$pin getNet]
+    $pin disconnect
+  }
+  return $outputs
+}
+
+proc attach_gate_outputs {outputs} {
+  foreach {pin net} $outputs {
+    $pin connect $net
+  }
+}
+
+# Trunk from the pin to the first wide branch: double width and spacing
+proc assign_trunk_rule {} {
+  set widths {}
+  set spacings {}
+  foreach layer_name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+    set layer [$::tech findLayer $layer_name]
+    lappend widths $layer_name [expr {2.0 * [$layer getWidth] / $::dbu}]
+    lappend spacings $layer_name [expr {2.0 * [$layer getSpacing] / $::dbu}]
+  }
+  create_ndr -name clock_trunk -width $widths -spacing $spacings
+  set trunk [list [[$::block findBTerm clk] getNet]]
+  set count 0
+  while {[llength $trunk]} {
+    set net [lindex $trunk 0]
+    set trunk [lrange $trunk 1 end]
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr count
+    foreach sink [$net getITerms] {
+      set inst [$sink getInst]
+      if {[$sink isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      set next [[$inst findITerm Y] getNet]
+      if {[llength [$next getITerms]] <= 3} {
+        lappend trunk $next
+      }
+    }
+  }
+  return $count
+}
+
+# Latest and earliest clk arrival by sink class at each corner, each sink taken
+# midway between its early and late arrival
+proc report_clock_arrivals {file} {
+  sta::worst_slack_cmd max
+  set handle [open $file w]
+  foreach corner {slow fast} {
+    set all {}
+    set classes {}
+    foreach pin [sta::all_registers -clock_pins] {
+      set vertex [lindex [$pin vertices] 0]
+      set edge [::clock_arrival::active_edge $vertex]
+      if {$edge eq ""} continue
+      set found [::clock_arrival::at_vertex $vertex $edge]
+      if {![dict exists $found clk $corner]} continue
+      set cell [[[$pin instance] cell] name]
+      if {$cell in $::macro_masters} {
+        set class sram
+      } elseif {[string match DLL* $cell]} {
+        set class latch
+      } else {
+        set class register
+      }
+      set arrival [expr {[dict get $found clk $corner] * 1e12}]
+      dict lappend classes $class $arrival
+      lappend all $arrival
+    }
+    foreach gate [clock_gates] {
+      set pin [sta::find_pin "[$gate getName]/CLK"]
+      set vertex [lindex [$pin vertices] 0]
+      set found [::clock_arrival::at_vertex $vertex rise]
+      if {![dict exists $found clk $corner]} continue
+      set arrival [expr {[dict get $found clk $corner] * 1e12}]
+      dict lappend classes gate $arrival
+      lappend all $arrival
+    }
+    dict for {class values} $classes {
+      puts $handle [format "%-5s %-9s %5d sinks  earliest %6.1f  latest %6.1f ps" $corner $class \
+        [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+    puts $handle [format "%-5s all       %5d sinks  skew %6.1f  insertion %6.1f ps" $corner [llength $all] \
+      [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] [tcl::mathfunc::max {*}$all]]
+  }
+  close $handle
+  puts [exec cat $file]
+}

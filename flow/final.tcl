@@ -1,0 +1,31 @@
+# Fill, supplies and the hand-off files of the routed design
+source [file join [file dirname [info script]] views.tcl]
+source [file join [file dirname [info script]] design.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+
+set build $::env(BUILD_DIR)
+read_db $build/5_3_route.odb
+set block [ord::get_db_block]
+
+# Every row filled: decaps where they fit, plain fill elsewhere
+set fill_masters {}
+foreach size {10 6 4 2 1} {
+  lappend fill_masters DECAPx${size}_ASAP7_75t_L
+}
+lappend fill_masters FILLERxp5_ASAP7_75t_L
+filler_placement $fill_masters
+check_placement
+global_connect
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+write_verilog -include_pwr_gnd $build/6_final_pg.v
+
+set fill 0
+foreach inst [$block getInsts] {
+  if {[string match {DECAP*} [[$inst getMaster] getName]] || [string match {FILLER*} [[$inst getMaster] getName]]} {
+    incr fill
+  }
+}
+puts "fill cells $fill"
