@@ -29,7 +29,9 @@ Clocks and resets
 The three clocks are asynchronous to each other. Every reset is active low. ``rst_n`` and ``reg_rst_n``
 are sampled by a two-stage synchronizer in their own domain, so both assertion and release take effect
 on a clock edge. A reset only acts while its clock runs. ``trst_n`` resets the TAP asynchronously, as
-IEEE 1149.1 requires.
+IEEE 1149.1 requires. Its release is not synchronized: ``tms`` must be high while ``trst_n`` rises, so
+that a release near a ``tck`` edge leaves the TAP in Test-Logic-Reset, where the first edge reloads the
+reset values.
 
 When the synchronized reset asserts, the domain first closes its ports and resets its logic one cycle
 later. On release the logic leaves reset first and the ports open one cycle later. With ``rst_n``
