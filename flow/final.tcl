@@ -7,12 +7,15 @@ set build $::env(BUILD_DIR)
 read_db $build/5_3_route.odb
 set block [ord::get_db_block]
 
-# Every row filled: decaps where they fit, plain fill elsewhere
+# Every row filled: decaps where they fit, plain fill elsewhere. Each flavour's
+# fill, since the placer fills beside a cell with its own implant.
 set fill_masters {}
-foreach size {10 6 4 2 1} {
-  lappend fill_masters DECAPx${size}_ASAP7_75t_L
+foreach flavour $vt_flavours {
+  foreach size {10 6 4 2 1} {
+    lappend fill_masters DECAPx${size}_ASAP7_75t_$flavour
+  }
+  lappend fill_masters FILLERxp5_ASAP7_75t_$flavour
 }
-lappend fill_masters FILLERxp5_ASAP7_75t_L
 filler_placement $fill_masters
 check_placement
 global_connect

@@ -5,8 +5,30 @@ cd "$(dirname "$0")/.."
 
 build=${RESET_X_BUILD:-build/hjp/reset_x}
 netlist=${1:-}
-cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+cells=${CELL_MODELS:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell}
 mkdir -p "$build"
+
+# A database is written out as a netlist without its physical-only cells
+if [[ $netlist == *.odb ]]; then
+  rm -f "$build/database.v"
+  openroad -exit -no_init > "$build/write_netlist.log" 2>&1 <<EOF || true
+read_db $netlist
+set physical {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [\$inst getMaster]
+  if {[\$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    lappend physical [\$master getName]
+  }
+}
+write_verilog -remove_cells [lsort -unique \$physical] $build/database.v
+EOF
+  if [ ! -s "$build/database.v" ]; then
+    tail -5 "$build/write_netlist.log"
+    echo "reset_x: no netlist written from $netlist"
+    exit 1
+  fi
+  netlist=$build/database.v
+fi
 
 if [ -z "$netlist" ]; then
   sources=${RTL_FILES:-"rtl/hjp_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/hjp_pkg.sv$' | tr '\n' ' ')"}

@@ -12,7 +12,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
-CELL_MODELS = FLOW_HOME / "platforms/asap7/verilog/stdcell"
+
+# Masters that carry no logic and have no signal pins
+PHYSICAL_TYPES = "CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST"
 
 # Flops and latches switch this long after their clock, so that a flop whose
 # clock comes a few delta cycles later through zero-delay buffers and gates
@@ -40,17 +42,27 @@ def read_chains(path):
 
 
 def write_netlist(database, build):
+    """Netlist of a database without its physical-only cells (fill, taps, decaps)."""
     netlist = build / "netlist.v"
     script = build / "write_netlist.tcl"
-    script.write_text(f"read_db {database}\nwrite_verilog {netlist}\n")
+    script.write_text(
+        f"read_db {database}\n"
+        "set physical {}\n"
+        "foreach inst [[ord::get_db_block] getInsts] {\n"
+        "  set master [$inst getMaster]\n"
+        f"  if {{[$master getType] in {{{PHYSICAL_TYPES}}}}} {{\n"
+        "    lappend physical [$master getName]\n"
+        "  }\n"
+        "}\n"
+        f"write_verilog -remove_cells [lsort -unique $physical] {netlist}\n")
     subprocess.run(["openroad", "-exit", "-no_init", str(script)], check=True, stdout=subprocess.DEVNULL)
     return netlist
 
 
-def prepare_models(build):
+def prepare_models(cells, build):
     """Cell models of the kit, one flavour for all, with a clock-to-output delay on sequential cells."""
     models = []
-    for source in sorted(CELL_MODELS.glob("*.v")):
+    for source in sorted(cells.glob("*.v")):
         # dff.v repeats the SEQ file's flops for Verilator
         if source.name == "dff.v":
             continue
@@ -230,6 +242,9 @@ def main():
     parser.add_argument("netlist", help="stitched netlist (.v), or a database (.odb) to write it from")
     parser.add_argument("chains", help="chain file written by the stitching step")
     parser.add_argument("--build", help="work folder (default: scan_shift beside the chain file)")
+    parser.add_argument("--cells", default=str(FLOW_HOME / "platforms/asap7/verilog/stdcell"),
+                        help="folder of the kit's cell models")
+    parser.add_argument("--macros", default=str(ROOT / "models"), help="folder of the macro models")
     parser.add_argument("--top", default="hjp")
     parser.add_argument("--extra", type=int, default=SNAPSHOTS, help="cycles beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
@@ -243,7 +258,7 @@ def main():
     netlist = Path(arguments.netlist).resolve()
     if netlist.suffix == ".odb":
         netlist = write_netlist(netlist, build)
-    models = prepare_models(build)
+    models = prepare_models(Path(arguments.cells), build)
     mapped, text = map_netlist(netlist, build)
     ports = top_ports(text, arguments.top)
 
@@ -255,7 +270,7 @@ def main():
     testbench = build / "hjp_scan_shift_tb.sv"
     testbench.write_text(bench(chains, ports, cycles, streams, arguments.top))
 
-    macros = sorted((ROOT / "models").glob("*.sv"))
+    macros = sorted(Path(arguments.macros).glob("*.sv"))
     image = build / "scan_shift.vvp"
     compile_command = ["iverilog", "-g2012", "-s", "hjp_scan_shift_tb", "-o", str(image),
                        str(testbench), str(mapped)] + [str(path) for path in models + macros]
