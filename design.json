@@ -93,7 +93,8 @@
       "+test=mbist",
       "+test=mbist +mbist_fault=fakeram7_64x256",
       "+test=batches",
-      "+test=hash"
+      "+test=hash",
+      "+test=reservations"
     ]
   },
   "spec": "doc/specification.rst",

@@ -800,8 +800,17 @@ switched off.
      - ``+test=stall``: a 17-line chain under long output stalls
    * - A reservation held by a probe of the next batch, whose line past the hop limit could then be
        neither staged nor parked
-     - Only probes of the oldest open batch take reservations
-     - ``+test=batches``: 17-line chains in the next batch while the output stalls and staging fills
+     - A reserved line of the next batch may park. The next batch holds at most five of the eight
+       reservations (a line takes one only while four are free, a refetch books one only while six are
+       free), so the batch at the output can always book one and close
+     - ``+test=batches``: 17-line chains in the next batch while the output stalls and staging fills;
+       ``+test=reservations``: the case below
+   * - Next-batch long chains held every reservation, their lines parked waiting for staging, while the
+       batch at the output needed one to close (deadlock; found by a stress seed of the core's own
+       bench, not by the protocol models, which do not model reservations per batch)
+     - As above: the next batch's share is bounded
+     - ``+test=reservations``: an earlier batch of 22-line chains and a next batch of 30-line chains
+       under an output stall, then a fill of staging; it hangs on the RTL before the rule
    * - The next batch's pairs staged ahead of the earlier batch's last beat, which then waited behind them
        (deadlock)
      - While staging holds next-batch pairs, the earlier batch's pairs and last beat bypass staging or park

@@ -559,6 +559,7 @@ module hjp_tb;
     longint pairs_at_release;
     int stall_length;
     int batch_a;
+    longint refetches_before;
 
     watchdog_cycles = 200000;
     power_on();
@@ -679,6 +680,34 @@ module hjp_tb;
       $display("stall recovery: lines per cycle in 500-cycle steps after release:%s", steps);
     end
     wait_drained(30000);
+
+    // Every context of both banks in use, and an output stall that drops most probes at their last
+    // line, after the pairs of the two lines before it have gone to staging
+    probes.delete();
+    for (int i = 0; i < 512; i++) begin
+      logic [63:0] key;
+      logic [63:0] other;
+      key = fresh_key();
+      other = key ^ 64'h0000_0001_0000_0000;
+      chain_clear();
+      for (int position = 0; position < 3; position++) begin
+        for (int slot = 0; slot < 4; slot++) begin
+          chain_add((slot == 0 || position == 2) ? key : other, next_build_row);
+          next_build_row++;
+        end
+      end
+      void'(chain_store(head_of(key, cfg_mult, cfg_mask, cfg_base)));
+      probes.push_back(key);
+    end
+    refetches_before = head_requests - tuples_taken;
+    sink_mode = 2;
+    send_keys(probes, 1'b0, 1'b1, 0);
+    cycles(3 * rtt_max + 1000);
+    sink_mode = 0;
+    wait_drained(30000);
+    $display("stall: %0d refetches with every context in use", head_requests - tuples_taken - refetches_before);
+    if (head_requests - tuples_taken - refetches_before < 100)
+      fail($sformatf("only %0d refetches with every context in use", head_requests - tuples_taken - refetches_before));
     check_end(1'b0);
   endtask
 
@@ -915,6 +944,22 @@ module hjp_tb;
     check_idcode();
     if (core_resets != resets_before)
       fail("a TAP reset disturbed the core");
+
+    // Scans through Pause-IR and Pause-DR keep their bits
+    begin
+      logic [3:0] instruction;
+      logic [63:0] captured;
+      u_tap.scan_ir_paused(4'b1111, instruction);
+      if (instruction != 4'b0001)
+        fail($sformatf("instruction register captured %b in a scan through Pause-IR", instruction));
+      u_tap.scan_dr_paused(2, 64'h3, captured);
+      if (captured[1:0] != 2'b10)
+        fail($sformatf("BYPASS shifted out %b through Pause-DR", captured[1:0]));
+      u_tap.scan_ir_paused(4'b0001, instruction);
+      u_tap.scan_dr_paused(32, 64'h0, captured);
+      if (captured[31:0] != 32'h04A5_0001)
+        fail($sformatf("IDCODE read %h through Pause-DR", captured[31:0]));
+    end
     cycles(500);
 
     // All three together in mid-traffic, with an access on each port right after
@@ -1630,6 +1675,64 @@ module hjp_tb;
     check_end(1'b0);
   endtask
 
+  // Test: long chains of the next batch must leave the batch at the output a reservation to close
+  task automatic test_reservations();
+    logic [63:0] earlier_keys[$];
+    logic [63:0] next_keys[$];
+    logic [63:0] filler_keys[$];
+    logic [63:0] keys[$];
+    longint give_up;
+    longint past_16_at_fill;
+    int batch_a;
+
+    watchdog_cycles = 70000;
+    power_on();
+    configure(64'hD6E8_FEB8_6659_FD93, 32'h0000_0FFF, 51'h0_0000_1500_0000);
+    overflow_next = 51'h0_0000_1600_0000;
+    for (int i = 0; i < 4; i++) begin
+      earlier_keys.push_back(fresh_key());
+      build_key_chain(earlier_keys[i], 22, 1);
+    end
+    for (int i = 0; i < 12; i++) begin
+      next_keys.push_back(fresh_key());
+      build_key_chain(next_keys[i], 30, 1);
+    end
+    for (int i = 0; i < 320; i++) begin
+      filler_keys.push_back(fresh_key());
+      build_key_chain(filler_keys[i], 1, 4);
+    end
+    rtt_min = 200;
+    rtt_max = 300;
+    set_enable(1'b1);
+
+    // The earlier batch's lines park behind a stalled output while the next batch's long chains walk
+    sink_mode = 2;
+    batch_a = in_batch;
+    send_keys(earlier_keys, 1'b0, 1'b1, 0);
+    send_keys(next_keys, 1'b0, 1'b0, 0);
+    give_up = cycle + 20000;
+    while (probes_past_line_16 < 5 && cycle < give_up)
+      @(posedge clk);
+    note($sformatf("%0d probes of the next batch past line 16 while the earlier batch is open", probes_past_line_16));
+
+    // Fill staging with the next batch's pairs, so its reserved lines park
+    past_16_at_fill = probes_past_line_16;
+    keys = filler_keys;
+    send_keys(keys, 1'b0, 1'b1, 0);
+    cycles(2500);
+    if (out_batch > batch_a)
+      fail("the earlier batch ended during the output stall");
+
+    // The earlier batch's chains now reach line 15 with the next batch holding reservations
+    sink_mode = 0;
+    wait_drained(40000);
+    $display("reservations: %0d probes past line 16 before the fill, %0d in all; %0d drops",
+             past_16_at_fill, probes_past_line_16, drops_seen);
+    if (probes_past_line_16 < 16)
+      fail($sformatf("only %0d of 16 long-chain probes walked past line 16", probes_past_line_16));
+    check_end(1'b0);
+  endtask
+
   // Test: hash directed cases and the reference model's case file
   task automatic run_config(input logic [63:0] mult, input logic [31:0] mask, input address_t base, input logic [63:0] keys[$]);
     set_enable(1'b0);
@@ -1956,6 +2059,7 @@ module hjp_tb;
       "mbist": test_mbist();
       "batches": test_batches();
       "hash": test_hash();
+      "reservations": test_reservations();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(10);

@@ -137,4 +137,53 @@ module hjp_tb_tap_master
     step(1'b0, 1'b0);
   endtask
 
+  // As scan_ir and scan_dr, but through Pause: before the first bit of a DR scan, and after the
+  // second bit of an IR scan
+  task automatic scan_ir_paused(input logic [3:0] code, output logic [3:0] captured);
+    captured = '0;
+    step(1'b1, 1'b0);
+    step(1'b1, 1'b0);
+    step(1'b0, 1'b0);
+    step(1'b0, 1'b0);
+    for (int i = 0; i < 4; i++) begin
+      if (abort)
+        return;
+      @(negedge tck);
+      tms <= (i == 1 || i == 3);
+      tdi <= code[i];
+      @(posedge tck);
+      captured[i] = tdo;
+      if (i == 1) begin
+        step(1'b0, 1'b0);
+        step(1'b0, 1'b0);
+        step(1'b1, 1'b0);
+        step(1'b0, 1'b0);
+      end
+    end
+    step(1'b1, 1'b0);
+    step(1'b0, 1'b0);
+  endtask
+
+  task automatic scan_dr_paused(input int length, input logic [63:0] data, output logic [63:0] captured);
+    captured = '0;
+    step(1'b1, 1'b0);
+    step(1'b0, 1'b0);
+    step(1'b1, 1'b0);
+    step(1'b0, 1'b0);
+    step(1'b0, 1'b0);
+    step(1'b1, 1'b0);
+    step(1'b0, 1'b0);
+    for (int i = 0; i < length; i++) begin
+      if (abort)
+        return;
+      @(negedge tck);
+      tms <= (i == length - 1);
+      tdi <= data[i];
+      @(posedge tck);
+      captured[i] = tdo;
+    end
+    step(1'b1, 1'b0);
+    step(1'b0, 1'b0);
+  endtask
+
 endmodule
