@@ -72,7 +72,7 @@ $(BUILD)/5_1_cts.hash: $(BUILD)/4_stitch.odb FORCE
 	$(call stamp,$< flow/cts.tcl flow/clock_tree.tcl $(BACKEND) $(SDC_FILES),)
 
 $(BUILD)/5_2_grt.hash: $(BUILD)/5_1_cts.odb FORCE
-	$(call stamp,$< flow/grt.tcl $(BACKEND) $(SDC_FILES),)
+	$(call stamp,$< flow/grt.tcl flow/clock_tree.tcl $(BACKEND) $(SDC_FILES),)
 
 $(BUILD)/5_3_route.hash: $(BUILD)/5_2_grt.odb FORCE
 	$(call stamp,$< flow/route.tcl $(BACKEND),)

@@ -1,14 +1,16 @@
 # Settings of the clock tree, repair and routing stages
 
-# Clock tree: SLVT buffers, and clock gates at the leaves with at most this many sinks
+# Clock tree: SLVT buffers, and clock gates at the leaves with at most this many
+# sinks within this span (um)
 set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set gate_fanout 8
+set gate_span 20.0
 set gate_master ICGx3_ASAP7_75t_SL
 
 # Repair margins in ps: hold beyond the SDC's 8 ps uncertainty, for the gap
 # between estimated and extracted parasitics
 set setup_margin 5
-set hold_margin 10
+set hold_margin 15
 
 # Global-route capacity left for detailed routing's spacing and vias
 set routing_adjustment 0.25

@@ -15,11 +15,9 @@ proc center_of {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Halves a list of sink pins across its longer side until each part is small enough
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+# Halves a list of sink pins across its longer side until each part has at
+# most `limit` pins within `span` (width plus height, in database units)
+proc split_sinks {sinks limit span} {
   set xs {}
   set ys {}
   foreach sink $sinks {
@@ -29,6 +27,9 @@ proc split_sinks {sinks limit} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $limit && $width + $height <= $span)} {
+    return [list $sinks]
+  }
   set axis [expr {$width >= $height ? 0 : 1}]
   set keyed {}
   foreach sink $sinks {
@@ -39,13 +40,15 @@ proc split_sinks {sinks limit} {
     lappend sorted [lindex $pair 1]
   }
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 $half-1] $limit] [split_sinks [lrange $sorted $half end] $limit]]
+  return [concat [split_sinks [lrange $sorted 0 $half-1] $limit $span] [split_sinks [lrange $sorted $half end] $limit $span]]
 }
 
-# Each clock gate drives at most `limit` sinks, from a copy placed amid them.
-# A gate then sits at the leaves, so that its clock pin arrives with the
-# registers rather than a subtree earlier.
-proc split_clock_gates {limit master_name} {
+# Each clock gate drives at most `limit` sinks within `span` um, from a copy
+# placed amid them. A gate then sits at the leaves, so that its clock pin
+# arrives with the registers rather than a subtree earlier. Without the span,
+# groups of eight spread over 60 um, and their last register ran 45 ps behind
+# the gate once routed.
+proc split_clock_gates {limit span master_name} {
   set master [[ord::get_db] findMaster $master_name]
   foreach gate [clock_gates] {
     set output [[$gate findITerm GCLK] getNet]
@@ -55,7 +58,7 @@ proc split_clock_gates {limit master_name} {
         lappend sinks $iterm
       }
     }
-    set groups [split_sinks $sinks $limit]
+    set groups [split_sinks $sinks $limit [expr {round($span * $::dbu)}]]
     set copy 0
     foreach group $groups {
       if {$copy == 0} {
@@ -148,54 +151,107 @@ proc register_leaves {} {
   return $leaves
 }
 
-# Each pin takes the clock from the nearest leaf buffer of the register tree
-# that has fewer than `share` such pins already, so that no leaf runs late
-# under the extra load
-proc attach_leaf_clocks {pins share} {
+# Each SRAM takes the clock from a buffer of its own beside its clock pin, fed
+# from the input of the nearest leaf buffer of the register tree: the depth of
+# the registers, with no extra load on their leaf. Hung on a leaf itself, the
+# SRAMs ran 20 to 50 ps late.
+proc attach_sram_clocks {pins} {
   set leaves [register_leaves]
-  array set taken {}
   foreach pin $pins {
     lassign [$pin getAvgXY] - x y
     set best ""
     set best_distance 1e30
     foreach leaf $leaves {
       lassign $leaf inst net leaf_x leaf_y
-      if {[info exists taken($net)] && $taken($net) >= $share} continue
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
       if {$distance < $best_distance} {
-        set best $net
+        set best $inst
         set best_distance $distance
       }
     }
     if {$best eq ""} {
-      error "no register leaf left for [[$pin getInst] getName]"
+      error "no register leaf for [[$pin getInst] getName]"
     }
-    $pin connect $best
-    incr taken($best)
-    if {[[[$pin getInst] getMaster] isBlock]} {
-      puts "[[$pin getInst] getName] clock from [$best getName]"
-    }
-  }
-}
-
-# Clock gates' outputs leave their nets during tree synthesis, so that the
-# tree builder takes each gate's clock pin as a leaf, level with the registers.
-# With the outputs connected it balances each gate with its subtree's delay,
-# and the gates' clock pins ran 70 to 160 ps ahead of the registers.
-proc detach_gate_outputs {} {
-  set outputs {}
-  foreach gate [clock_gates] {
-    set pin [$gate findITerm GCLK]
-    lappend outputs $pin [$pin getNet]
-    $pin disconnect
-  }
-  return $outputs
-}
-
-proc attach_gate_outputs {outputs} {
-  foreach {pin net} $outputs {
+    set name "[[$pin getInst] getName]_clock"
+    set buffer [odb::dbInst_create $::block [$best getMaster] $name]
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    set net [odb::dbNet_create $::block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
     $pin connect $net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    puts "[[$pin getInst] getName] clock from $name, fed beside [$best getName]"
   }
+}
+
+# During tree synthesis each clock gate's clock pin is stood in for by a flop
+# at its place, so that the tree builder takes the gate as a register sink.
+# Left to itself it builds the gates a tree of their own, with clusters as wide
+# as a macro's, which ran up to 130 ps late once globally routed.
+proc stand_in_gates {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set pairs {}
+  set count 0
+  foreach gate [clock_gates] {
+    set pin [$gate findITerm CLK]
+    set net [$pin getNet]
+    if {[buffered_root $net] ne "clk"} continue
+    set flop [odb::dbInst_create $::block $master "clock_gate_stand_in_$count"]
+    [$flop findITerm CLK] connect $net
+    $pin disconnect
+    lassign [$gate getLocation] x y
+    $flop setLocation $x $y
+    $flop setPlacementStatus PLACED
+    lappend pairs $pin $flop
+    incr count
+  }
+  return $pairs
+}
+
+# A few stand-ins (5 of 567) come out of tree synthesis on no net: their gates
+# take the nearest leaf of the register tree
+proc restore_gates {pairs} {
+  set leaves {}
+  foreach {pin flop} $pairs {
+    set net [[$flop findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      if {![llength $leaves]} {
+        set leaves [register_leaves]
+      }
+      lassign [$flop getLocation] x y
+      set net [nearest_leaf $leaves $x $y]
+      puts "[[$pin getInst] getName] clock from the nearest leaf, [$net getName]"
+    }
+    $pin connect $net
+    odb::dbInst_destroy $flop
+  }
+}
+
+proc nearest_leaf {leaves x y} {
+  set best ""
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign $leaf inst net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# A strong buffer at the clk pin drives the wire to the tree's root, which the
+# port's own driver took with 120 ps of slew once routed
+proc buffer_clock_pin {master_name} {
+  set bterm [$::block findBTerm clk]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set net [$bterm getNet]
+  insert_buffer -buffer_cell $master_name -net [$net getName] -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+    -buffer_name clkbuf_pin -net_name clk_pin
 }
 
 # Trunk from the pin to the first wide branch: double width and spacing

@@ -24,16 +24,17 @@ foreach buffer $clock_buffers {
 
 # Clock gates at the leaves
 set gates_before [llength [clock_gates]]
-split_clock_gates $gate_fanout $gate_master
+split_clock_gates $gate_fanout $gate_span $gate_master
 puts "clock gates: $gates_before before splitting, [llength [clock_gates]] after"
 
-# Tree for registers and clock gates, then the SRAMs and gated registers
-set gate_outputs [detach_gate_outputs]
+# Tree for registers and clock gates, then the SRAMs
+set gates [stand_in_gates DFFHQNx1_ASAP7_75t_L]
 set sram_pins [detach_sram_clocks]
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list [lrange $clock_buffers 0 1] \
   -sink_clustering_enable
-attach_leaf_clocks $sram_pins 1
-attach_gate_outputs $gate_outputs
+restore_gates $gates
+attach_sram_clocks $sram_pins
+buffer_clock_pin BUFx24_ASAP7_75t_SL
 set trunk_nets [assign_trunk_rule]
 puts "trunk nets with the wide rule: $trunk_nets"
 

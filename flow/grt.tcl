@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] design.tcl]
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 set build $::env(BUILD_DIR)
 read_db $build/5_1_cts.odb
@@ -37,6 +38,7 @@ write_guides $build/5_2_route.guide
 write_db $build/5_2_grt.odb
 
 estimate_parasitics -global_routing
+report_clock_arrivals $build/reports/5_2_grt_tree.txt
 set handle [open $build/reports/5_2_grt.txt w]
 puts $handle "instances       [llength [$block getInsts]]"
 close $handle

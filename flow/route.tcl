@@ -9,7 +9,6 @@ read_guides $build/5_2_route.guide
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 detailed_route -output_drc $build/reports/5_3_route_drc.rpt -output_maze $build/logs/5_3_maze.log \
-  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
   -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $build/reports/5_3_antennas.txt
 report_design_area

@@ -2,15 +2,16 @@ include = ["signoff/hjp.limits.toml", "signoff/hjp.bumps.toml", "signoff/hjp.cro
 design = "design.json"
 patience = 4
 
-# The database judged; -D odb=PATH reads an earlier stage's while the layout
-# is under way
+# The layout judged; -D odb=PATH reads an earlier stage's database while the
+# layout is under way
 [vars]
 odb = "build/hjp/6_final.odb"
+gds = "build/hjp/6_final.gds"
 
 [files]
 synth = "build/hjp/1_synth.v"
 odb = "$odb"
-gds = "build/hjp/6_final.gds"
+gds = "$gds"
 
 # Modes, func first
 [[mode]]
