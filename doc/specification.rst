@@ -393,9 +393,16 @@ placement confirms both before the flow goes on. The north-edge port registers a
 they must also arrive within sign-off's port-skew window around the mean arrival, since the port budgets
 count from that mean.
 
-SRAM clock pins are left out of tree synthesis and are then connected to leaf buffers of the register tree
-next to each macro. Clock gates are ICGs (``hjp_clock_gate``) whose test enable is ``scan_en``, so that every
-flop shifts in scan mode.
+The skew target covers every ``clk`` sink: registers, lockup latches, clock-gate clock pins and SRAM clock
+pins. Synthesis gives one clock gate to each shared enable (ICGs whose test enable is ``scan_en``, so that
+every flop shifts in scan mode), up to 1,091 registers on one gate. The tree stage therefore splits each gate
+into copies of at most eight registers within 20 um, placed amid them, so that a gate sits at the leaves and
+its clock pin arrives within a gate delay (about 30 ps) of its registers. During tree synthesis a flop
+stands in for each gate, so that the tree builder balances the gates with the registers rather than
+giving them a tree of their own. SRAM clock pins are left out of tree synthesis; each then takes its clock
+from a buffer of its own at its pin, fed from the input of the nearest leaf buffer, so that it sits at the
+registers' depth. A BUFx24 at the ``clk`` pin drives the wire to the root. The trials that chose these
+steps are in the run records (clock tree trials).
 
 ``reg_clk`` and ``tck`` enter on the south edge and drive small local trees next to the register port and
 the TAP.

@@ -1,8 +1,8 @@
 # Design settings shared by the stages and the floorplan check
 
-# Outline
-set utilization 0.54
-set aspect 1.4
+# Outline: the core fixed at RTL freeze (commit 13a03ef), sized then for 54%
+# utilization and an aspect of 1.4
+set core_size {208.386 149.040}
 
 # Keep-outs: channel in front of every pin window, and the narrowest row beside a macro
 set pin_channel 10.0

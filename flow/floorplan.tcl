@@ -30,15 +30,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core at the planned utilization and aspect, long edges north and south. The
-# height is a multiple of 2.16 um, where rows (0.27) and M4 tracks (0.048) meet,
-# so that macros flush with the top edge have their pins on tracks.
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# Core fixed at RTL freeze (design.tcl); it was sized for the planned
+# utilization and aspect, long edges north and south. The height is a multiple
+# of 2.16 um, where rows (0.27) and M4 tracks (0.048) meet, so that macros
+# flush with the top edge have their pins on tracks.
+lassign $core_size core_width core_height
 set site_width 0.054
 set row_height 0.27
 set track_pitch 0.048
-set core_height [expr {round(sqrt($core_area / $aspect) / 2.16) * 2.16}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
 
 # No core ring: the margin keeps the edge rows clear of the pins and the core
 # on the same 2.16 um grid
