@@ -14,3 +14,6 @@ set hold_margin 15
 
 # Global-route capacity left for detailed routing's spacing and vias
 set routing_adjustment 0.25
+
+# Detailed-route iterations at most: markers left after them stay in the report
+set route_iterations 20
