@@ -69,10 +69,10 @@ $(BUILD)/4_place.hash: $(BUILD)/3_pdn.odb FORCE
 	$(call stamp,$< flow/place.tcl $(VIEWS) $(SDC_FILES),$(PLACE_DENSITY) $(FAST_PLACE))
 
 $(BUILD)/5_1_cts.hash: $(BUILD)/4_stitch.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/clock_tree.tcl $(BACKEND) $(SDC_FILES),)
+	$(call stamp,$< flow/cts.tcl flow/clock_tree.tcl flow/stage.tcl $(BACKEND) $(SDC_FILES),)
 
 $(BUILD)/5_2_grt.hash: $(BUILD)/5_1_cts.odb FORCE
-	$(call stamp,$< flow/grt.tcl flow/clock_tree.tcl $(BACKEND) $(SDC_FILES),)
+	$(call stamp,$< flow/grt.tcl flow/clock_tree.tcl flow/stage.tcl $(BACKEND) $(SDC_FILES),)
 
 $(BUILD)/5_3_route.hash: $(BUILD)/5_2_grt.odb FORCE
 	$(call stamp,$< flow/route.tcl $(BACKEND),)
@@ -190,13 +190,14 @@ reset-x:
 reset-x-synth: $(BUILD)/1_synth.v
 	RESET_X_BUILD=$(BUILD)/reset_x_synth scripts/reset_x_sim.sh $(BUILD)/1_synth.v
 
-# Layout picture of the placed design
+# Layout picture of a database
 PICTURE_DB ?= $(BUILD)/4_place.odb
+PICTURE_PNG ?= runs/layout_place.png
 
 picture:
 	PICTURE_DB=$(PICTURE_DB) PICTURE_BOXES=$(BUILD)/picture_boxes.txt \
 	  $(OPENROAD) scripts/write_boxes.tcl > $(BUILD)/logs/picture.log 2>&1
-	$${PYTHON_EXE:-python3} scripts/layout_png.py $(BUILD)/picture_boxes.txt runs/layout_place.png
+	$${PYTHON_EXE:-python3} scripts/layout_png.py $(BUILD)/picture_boxes.txt $(PICTURE_PNG)
 
 # Feed points of the bump array for the sign-off configuration
 bumps: $(BUILD)/3_pdn.odb

@@ -159,19 +159,7 @@ proc attach_sram_clocks {pins} {
   set leaves [register_leaves]
   foreach pin $pins {
     lassign [$pin getAvgXY] - x y
-    set best ""
-    set best_distance 1e30
-    foreach leaf $leaves {
-      lassign $leaf inst net leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $inst
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} {
-      error "no register leaf for [[$pin getInst] getName]"
-    }
+    set best [lindex [nearest_leaf $leaves $x $y] 0]
     set name "[[$pin getInst] getName]_clock"
     set buffer [odb::dbInst_create $::block [$best getMaster] $name]
     [$buffer findITerm A] connect [[$best findITerm A] getNet]
@@ -220,7 +208,7 @@ proc restore_gates {pairs} {
         set leaves [register_leaves]
       }
       lassign [$flop getLocation] x y
-      set net [nearest_leaf $leaves $x $y]
+      set net [lindex [nearest_leaf $leaves $x $y] 1]
       puts "[[$pin getInst] getName] clock from the nearest leaf, [$net getName]"
     }
     $pin connect $net
@@ -228,6 +216,7 @@ proc restore_gates {pairs} {
   }
 }
 
+# The leaf {instance net x y} nearest to a point
 proc nearest_leaf {leaves x y} {
   set best ""
   set best_distance 1e30
@@ -235,9 +224,12 @@ proc nearest_leaf {leaves x y} {
     lassign $leaf inst net leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $leaf
       set best_distance $distance
     }
+  }
+  if {$best eq ""} {
+    error "the register tree has no leaf"
   }
   return $best
 }

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] design.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] stage.tcl]
 
 set build $::env(BUILD_DIR)
 read_db $build/4_stitch.odb
@@ -62,15 +63,5 @@ global_connect
 write_db $build/5_1_cts.odb
 
 estimate_parasitics -placement
-set handle [open $build/reports/5_1_cts.txt w]
-puts $handle "instances       [llength [$block getInsts]]"
-close $handle
-report_design_area >> $build/reports/5_1_cts.txt
-report_worst_slack -max -digits 1 >> $build/reports/5_1_cts.txt
-report_worst_slack -min -digits 1 >> $build/reports/5_1_cts.txt
-report_tns -digits 1 >> $build/reports/5_1_cts.txt
-report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 1 >> $build/reports/5_1_cts.txt
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 1 >> $build/reports/5_1_cts.txt
-report_checks -path_delay max -scenes slow -digits 1 >> $build/reports/5_1_cts.txt
-puts [exec cat $build/reports/5_1_cts.txt]
+stage_report $build/reports/5_1_cts.txt
 

@@ -3,17 +3,13 @@ source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] design.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] stage.tcl]
 
 set build $::env(BUILD_DIR)
 read_db $build/5_1_cts.odb
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FLOW)
-source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+timing_setup
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 
 pin_access
@@ -39,15 +35,5 @@ write_db $build/5_2_grt.odb
 
 estimate_parasitics -global_routing
 report_clock_arrivals $build/reports/5_2_grt_tree.txt
-set handle [open $build/reports/5_2_grt.txt w]
-puts $handle "instances       [llength [$block getInsts]]"
-close $handle
-report_design_area >> $build/reports/5_2_grt.txt
-report_worst_slack -max -digits 1 >> $build/reports/5_2_grt.txt
-report_worst_slack -min -digits 1 >> $build/reports/5_2_grt.txt
-report_tns -digits 1 >> $build/reports/5_2_grt.txt
-report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 1 >> $build/reports/5_2_grt.txt
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 1 >> $build/reports/5_2_grt.txt
-report_checks -path_delay max -scenes slow -digits 1 >> $build/reports/5_2_grt.txt
-puts [exec cat $build/reports/5_2_grt.txt]
+stage_report $build/reports/5_2_grt.txt
 

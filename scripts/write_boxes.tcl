@@ -10,6 +10,7 @@ puts $out "die [expr {[$die xMin] / double($units)}] [expr {[$die yMin] / double
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} continue
   set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
   if {[$master isBlock]} {
     set kind macro
   } elseif {[string match "TAPCELL*" [$master getName]] || [$master isEndCap]} {
