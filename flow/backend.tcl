@@ -10,7 +10,7 @@ set gate_master ICGx3_ASAP7_75t_SL
 # Repair margins in ps: hold beyond the SDC's 8 ps uncertainty, for the gap
 # between estimated and extracted parasitics
 set setup_margin 5
-set hold_margin 15
+set hold_margin 10
 
 # Global-route capacity left for detailed routing's spacing and vias
 set routing_adjustment 0.25

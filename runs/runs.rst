@@ -3,7 +3,9 @@ Runs
 
 Every run that decided something, newest last. WNS and TNS are setup slack in func mode at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates, uncertainty, scan flops and clock gates; ideal clocks before the tree.
-Hold, overflow and DRC count need a clock tree and routing, which the trial netlist does not reach yet.
+Hold is the worst hold slack at the fast corner (FF, 0.77 V, 0 C) after the tree. Figures after the tree
+use estimated parasitics (placement or global route, as the row says), with the flow's constraints; no run
+has yet reached an extracted, routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -74,3 +76,36 @@ Hold, overflow and DRC count need a clock tree and routing, which the trial netl
      - 72,417
      - 7,304
      - `trial_netlist.rst`
+   * - Clock tree trials A to J
+     - 21900db, 13a03ef
+     - tree, some to global route
+     - 
+     - 
+     - 
+     - 0 (global route)
+     - 
+     - 
+     - 
+     - `clock_tree.rst`
+   * - Pass 1: trial D tree, repair, global route, detailed route
+     - 13a03ef RTL, flow of 936ae1b
+     - detailed route, stopped twice (33 markers stuck; then a clock fault found)
+     - -25.0 at global route
+     - -0.07
+     - -29.1 at global route
+     - 0
+     - 33 (first attempt, iteration 11)
+     - 73,510
+     - 
+     - `first_full_pass.rst`
+   * - Pass 2: trial J tree, 15 ps hold margin
+     - 13a03ef RTL, flow of 51664e4
+     - global route
+     - -675.6
+     - -31.3
+     - -276.8
+     - 0
+     - not run
+     - 74,571
+     - 
+     - `first_full_pass.rst`
