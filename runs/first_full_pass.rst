@@ -76,6 +76,10 @@ buffers; freeing them is the next change to try, with the global-route clock rep
 Pass 3
 ------
 
-The flow of commit faedf06 with the hold margin back at 10 ps and the outline fixed at RTL freeze, from
+The flow of commit e4140c8, with the hold margin back at 10 ps and the outline fixed at RTL freeze, from
 the floorplan on (the fixed outline changes the floorplan stage's inputs, though not its result). It was
-started 32 minutes before this revision landed; its figures are in the run table as far as it got.
+started late in the session. Its placement repeats pass 2's exactly (WNS -40.2 ps, TNS -732 ps), and so
+does its tree (skew 59.5 ps slow, 47.8 ps fast, insertion 275.6 ps, placement parasitics). The repair after
+the tree put in 5,157 hold buffers at the 10 ps margin, against 7,799 at 15 ps, and left WNS +3.9 ps and
+worst hold +7.3 ps with 69,745 instances. Its global route had not
+finished when this revision landed.

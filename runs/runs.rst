@@ -109,3 +109,14 @@ has yet reached an extracted, routed layout.
      - 74,571
      - 
      - `first_full_pass.rst`
+   * - Pass 3: the committed flow, 10 ps hold margin
+     - 13a03ef RTL, flow of e4140c8
+     - clock tree and repair (global route unfinished at landing)
+     - +3.9
+     - 0
+     - +7.3
+     - 
+     - 
+     - 69,745
+     - 
+     - `first_full_pass.rst`

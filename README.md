@@ -14,7 +14,8 @@ RTL has passed its own checks yet, so the full sign-off run, the IR and power ru
 checks on a routed netlist have not run; the open items are in `signoff/pending` and the run records in
 `runs/`. The first full pass reached detailed routing, but its clock tree left some gated registers on
 undriven clock nets (the chain check and the scan shift simulation caught it), and the second, with a sound
-tree, lost its clock skew in the global route's repair. The picture shows the placed design after the clock
+tree, lost its clock skew in the global route's repair. A third, with the committed flow and a 10 ps hold
+margin, was in its global route when this revision landed. The picture shows the placed design after the clock
 tree and repair of the second pass (macros red, flops green, other cells blue): the blue wedge at the north
 edge between the SRAMs is the hold buffers on the response inputs.
 
