@@ -1,0 +1,44 @@
+Own checks: failing on a bad input
+==================================
+
+Each check that the project writes was run once on an input made bad on purpose, and failed. The bad
+databases were made from copies of the stitched placement (RTL of commit 21900db) by short OpenROAD
+scripts outside the repository; the commands are those of the make targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Failing line
+   * - ``make check-clock``
+     - the early tree of the trial netlist, whose gates run ahead of the registers
+     - ``FAIL skew 190.9 ps over 80 (_92269_/CLK to parking.free_search.tree[2].pick[4].inner.high_position_reg/CLK)``
+   * - ``make check-slvt``
+     - a third of the cells swapped to SLVT
+     - ``FAIL SLVT share 33.33 % over 25 %``
+   * - ``make check-util``
+     - a truncated placement database
+     - ``FAIL .../4_place.odb cannot be read: odb file ... is invalid``
+   * - ``make check-chains``
+     - the lockup latch removed from chain 0
+     - ``FAIL chain 0 crosses from reg_clk to clk without a lockup latch (bridge.core_open_seen_reg to responses.window_count[4]_reg)``
+   * - ``make check-chains``
+     - two entries of the chain file swapped
+     - ``FAIL chain 3 differs from the file at position 100: ...``
+   * - ``make scan-shift-final``
+     - chain 5 cut at position 600 (a scan input on an undriven net)
+     - ``MISMATCH scan_out[5] after edge 609: x, expected 0`` then ``SCAN SHIFT FAIL: 353 of 312756 checks``
+   * - ``make mbist-tap-final``
+     - a stuck bit in the 128x64 macro model (``+mbist_fault=fakeram7_128x64``)
+     - ``MBIST TAP ERROR macro 0 failed``, ``macro 1 failed``, ``MBIST TAP FAIL: 3 errors``
+   * - ``make reset-x-final``
+     - the D pin of ``arbiter.used[0]_reg`` fed from its own output, so that no reset clears it
+     - ``UNKNOWN req_valid = x at 27.000 ns`` then ``RESET X FAIL: 20494 of 124414 samples``
+   * - ``make check-bumps``
+     - one feed point of the grid's bump file moved by 10 nm
+     - ``check-bumps FAIL: signoff/hjp.bumps.toml differs from the grid's bumps``
+
+The real design also failed two of them: on pass 1's global-route database the chain check found registers
+whose clock traces to no port and the scan shift simulation found 73,798 of 315,921 checks unknown
+(``runs/first_full_pass.rst``).
