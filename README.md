@@ -69,6 +69,8 @@ Each row names the run that gave its figure; the RTL is that of commit 13a03ef i
 - **Detailed routing** stalled at 30 Rect Only markers on the trunk's double-width M5; the route stage now
   keeps the trunk's double width on M6 and M7 only and bounds the iterations at 20. Not yet seen to route
   clean.
+- **Fill and GDS stages** (`flow/final.tcl`, `scripts/stream_gds.sh`) have not yet run on a routed
+  database, so the GDS, drc and lvs are untried.
 - **ECO stage.** A scripted ECO on the routed database (extracted parasitics, repair, incremental route) is
   drafted but not in the flow, since no routed database exists to run it on.
 - **IR and straps.** The M8 and M9 straps are the planned 1.6 um at a 10 um pitch; they have not been
