@@ -81,5 +81,8 @@ the floorplan on (the fixed outline changes the floorplan stage's inputs, though
 started late in the session. Its placement repeats pass 2's exactly (WNS -40.2 ps, TNS -732 ps), and so
 does its tree (skew 59.5 ps slow, 47.8 ps fast, insertion 275.6 ps, placement parasitics). The repair after
 the tree put in 5,157 hold buffers at the 10 ps margin, against 7,799 at 15 ps, and left WNS +3.9 ps and
-worst hold +7.3 ps with 69,745 instances. Its global route had not
-finished when this revision landed.
+worst hold +7.3 ps with 69,745 instances. Global route: no overflow (27.4% of resources, 735,443 um).
+With the routed parasitics, setup repair took 1,144 failing endpoints to WNS +5.1 ps, and hold repair
+1,028 failing endpoints (worst -55.8 ps) to -13.0 ps (TNS -60.8 ps) with 113 buffers (RSZ-0064), far from
+pass 2's -276.8 ps, though pass 2's figure was read after the incremental route, which pass 3 had not
+finished when it was stopped at landing. The arrivals after that route are the next thing to read.

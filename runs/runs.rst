@@ -111,11 +111,11 @@ has yet reached an extracted, routed layout.
      - `first_full_pass.rst`
    * - Pass 3: the committed flow, 10 ps hold margin
      - 13a03ef RTL, flow of e4140c8
-     - clock tree and repair (global route unfinished at landing)
-     - +3.9
+     - global route repair (stopped at landing in the incremental route)
+     - +5.1 (before hold repair)
      - 0
-     - +7.3
-     - 
+     - -13.0
+     - 0
      - 
      - 69,745
      - 

@@ -15,7 +15,8 @@ checks on a routed netlist have not run; the open items are in `signoff/pending`
 `runs/`. The first full pass reached detailed routing, but its clock tree left some gated registers on
 undriven clock nets (the chain check and the scan shift simulation caught it), and the second, with a sound
 tree, lost its clock skew in the global route's repair. A third, with the committed flow and a 10 ps hold
-margin, was in its global route when this revision landed. The picture shows the placed design after the clock
+margin, repaired at global route to +5.1 ps setup and -13.0 ps hold with 5,270 hold buffers, and was
+stopped at landing before its incremental route ended. The picture shows the placed design after the clock
 tree and repair of the second pass (macros red, flops green, other cells blue): the blue wedge at the north
 edge between the SRAMs is the hold buffers on the response inputs.
 
