@@ -28,7 +28,7 @@ OPENROAD ?= openroad -exit -no_init
 STAGE_ENV = BUILD_DIR=$(BUILD) TOP=$(TOP) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) SDC_FLOW=$(SDC_FLOW) \
   PLACE_DENSITY=$(PLACE_DENSITY) FAST_PLACE=$(FAST_PLACE)
 
-.PHONY: all synth floorplan scan pdn place cts grt route final gds signoff bumps check-bumps count ci ci-flow check-floorplan clean-flow stitch scan-shift reset-x reset-x-synth picture FORCE
+.PHONY: all synth floorplan scan pdn place cts grt route eco final gds signoff bumps check-bumps count ci ci-flow check-floorplan clean-flow stitch scan-shift reset-x reset-x-synth picture FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -41,6 +41,7 @@ place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_1_cts.odb
 grt: $(BUILD)/5_2_grt.odb
 route: $(BUILD)/5_3_route.odb
+eco: $(BUILD)/5_4_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -72,12 +73,15 @@ $(BUILD)/5_1_cts.hash: $(BUILD)/4_stitch.odb FORCE
 	$(call stamp,$< flow/cts.tcl flow/clock_tree.tcl flow/stage.tcl $(BACKEND) $(SDC_FILES),)
 
 $(BUILD)/5_2_grt.hash: $(BUILD)/5_1_cts.odb FORCE
-	$(call stamp,$< flow/grt.tcl flow/clock_tree.tcl flow/stage.tcl $(BACKEND) $(SDC_FILES),)
+	$(call stamp,$< flow/grt.tcl flow/grt_route.tcl flow/clock_tree.tcl flow/stage.tcl $(BACKEND) $(SDC_FILES),)
 
 $(BUILD)/5_3_route.hash: $(BUILD)/5_2_grt.odb FORCE
 	$(call stamp,$< flow/route.tcl $(BACKEND),)
 
-$(BUILD)/6_final.hash: $(BUILD)/5_3_route.odb FORCE
+$(BUILD)/5_4_eco.hash: $(BUILD)/5_3_route.odb FORCE
+	$(call stamp,$< flow/eco.tcl flow/stage.tcl $(BACKEND) $(SDC_FILES),)
+
+$(BUILD)/6_final.hash: $(BUILD)/5_4_eco.odb FORCE
 	$(call stamp,$< flow/final.tcl $(BACKEND),)
 
 $(BUILD)/6_gds.hash: $(BUILD)/6_final.odb FORCE
@@ -112,11 +116,19 @@ $(BUILD)/5_1_cts.odb: $(BUILD)/5_1_cts.hash
 
 $(BUILD)/5_2_grt.odb: $(BUILD)/5_2_grt.hash
 	$(STAGE_ENV) $(OPENROAD) flow/grt.tcl > $(BUILD)/logs/5_2_grt.log 2>&1 || (tail -20 $(BUILD)/logs/5_2_grt.log; false)
+	@head -12 $(BUILD)/reports/5_2_repair.txt
+	$(STAGE_ENV) $(OPENROAD) flow/grt_route.tcl > $(BUILD)/logs/5_2_grt_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_2_grt_route.log; false)
+	@cat $(BUILD)/reports/5_2_grt_tree.txt
 	@head -12 $(BUILD)/reports/5_2_grt.txt
 
 $(BUILD)/5_3_route.odb: $(BUILD)/5_3_route.hash
 	$(STAGE_ENV) $(OPENROAD) flow/route.tcl > $(BUILD)/logs/5_3_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_3_route.log; false)
 	@grep -E "Total wire length|Total number of vias|violations" $(BUILD)/logs/5_3_route.log | tail -4
+
+$(BUILD)/5_4_eco.odb: $(BUILD)/5_4_eco.hash
+	$(STAGE_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/5_4_eco.log 2>&1 || (tail -20 $(BUILD)/logs/5_4_eco.log; false)
+	@grep -E "^nets touched" $(BUILD)/logs/5_4_eco.log
+	@head -8 $(BUILD)/reports/5_4_eco.txt
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.hash
 	$(STAGE_ENV) $(OPENROAD) flow/final.tcl > $(BUILD)/logs/6_final.log 2>&1 || (tail -20 $(BUILD)/logs/6_final.log; false)

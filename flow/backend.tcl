@@ -7,6 +7,19 @@ set gate_fanout 8
 set gate_span 20.0
 set gate_master ICGx3_ASAP7_75t_SL
 
+# Delay cells for hold repair. The platform's *xp* rule bars them with the
+# weak cells; freed here, a chain of BUFx2 at an input becomes one or two of
+# these (pass 3 put 550 hold buffers in one 20 um tile at the response inputs).
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# The platform's rule, then the delay cells freed
+proc repair_cells {} {
+  set_dont_use $::dont_use_cells
+  foreach pattern $::hold_delay_cells {
+    unset_dont_use [get_lib_cells */$pattern]
+  }
+}
+
 # Repair margins in ps: hold beyond the SDC's 8 ps uncertainty, for the gap
 # between estimated and extracted parasitics
 set setup_margin 5

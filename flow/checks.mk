@@ -2,7 +2,7 @@
 # utilization by stage and the scan chains
 
 CHECK_DB ?= $(BUILD)/6_final.odb
-CHECK_STAGES ?= 2_floorplan 2_scan 3_pdn 4_place 4_stitch 5_1_cts 5_2_grt 5_3_route 6_final
+CHECK_STAGES ?= 2_floorplan 2_scan 3_pdn 4_place 4_stitch 5_1_cts 5_2_grt 5_3_route 5_4_eco 6_final
 CHAIN_FILE ?= $(BUILD)/scan_chains.txt
 CHECK_THREADS ?= 2
 CHECK_REPORTS = $(BUILD)/reports

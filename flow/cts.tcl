@@ -52,7 +52,7 @@ write_db $build/5_1_cts_tree.odb
 
 # Repair: SLVT is allowed from here, for the resizer's swaps
 unset_dont_use *_ASAP7_75t_SL
-set_dont_use $dont_use_cells
+repair_cells
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20

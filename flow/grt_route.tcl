@@ -1,0 +1,58 @@
+# Global route of the repaired placement from scratch, the guides for detailed
+# routing, and the timing and clock arrivals that the new routes give
+source [file join [file dirname [info script]] views.tcl]
+source [file join [file dirname [info script]] design.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] stage.tcl]
+
+set build $::env(BUILD_DIR)
+read_db $build/5_2_repair.odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set_dont_use $dont_use_cells
+timing_setup
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+
+# The trunk rule keeps its double width on M6 and M7 only (see route.tcl); the
+# global route reserves the same widths that detailed routing will draw
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule ne "NULL"} {
+  foreach layer_name {M1 M2 M3 M4 M5} {
+    set layer [$tech findLayer $layer_name]
+    [$trunk_rule getLayerRule $layer] setWidth [$layer getWidth]
+  }
+}
+
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/5_2_congestion_repair.rpt -verbose
+
+# ASAP7's technology LEF has no antenna rules, so this finds nothing; it runs
+# so that a later kit or LEF with rules is not passed unchecked
+check_antennas -report_file $build/reports/5_2_antennas.txt
+
+write_guides $build/5_2_route.guide
+write_db $build/5_2_grt.odb
+
+estimate_parasitics -global_routing
+report_clock_arrivals $build/reports/5_2_grt_tree.txt
+
+# The ten latest register clock pins at the slow corner, with the net that
+# feeds each, to find where the tree is late
+set late {}
+foreach pin [sta::all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  if {$edge eq ""} continue
+  set found [::clock_arrival::at_vertex $vertex $edge]
+  if {![dict exists $found clk slow]} continue
+  lappend late [list [expr {[dict get $found clk slow] * 1e12}] [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]]]
+}
+set handle [open $build/reports/5_2_grt_late_sinks.txt w]
+foreach row [lrange [lsort -real -decreasing -index 0 $late] 0 9] {
+  puts $handle [format "%7.1f ps  %s  net %s" {*}$row]
+}
+close $handle
+puts [exec cat $build/reports/5_2_grt_late_sinks.txt]
+
+stage_report $build/reports/5_2_grt.txt
