@@ -79,7 +79,7 @@ $(BUILD)/5_3_route.hash: $(BUILD)/5_2_grt.odb FORCE
 	$(call stamp,$< flow/route.tcl $(BACKEND),)
 
 $(BUILD)/5_4_eco.hash: $(BUILD)/5_3_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/stage.tcl $(BACKEND) $(SDC_FILES),)
+	$(call stamp,$< flow/eco.tcl flow/eco_route.tcl flow/stage.tcl $(BACKEND) $(SDC_FILES),)
 
 $(BUILD)/6_final.hash: $(BUILD)/5_4_eco.odb FORCE
 	$(call stamp,$< flow/final.tcl $(BACKEND),)
@@ -127,7 +127,9 @@ $(BUILD)/5_3_route.odb: $(BUILD)/5_3_route.hash
 
 $(BUILD)/5_4_eco.odb: $(BUILD)/5_4_eco.hash
 	$(STAGE_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/5_4_eco.log 2>&1 || (tail -20 $(BUILD)/logs/5_4_eco.log; false)
-	@grep -E "^nets touched" $(BUILD)/logs/5_4_eco.log
+	@head -4 $(BUILD)/reports/5_4_eco_repair.txt
+	$(STAGE_ENV) $(OPENROAD) flow/eco_route.tcl > $(BUILD)/logs/5_4_eco_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_4_eco_route.log; false)
+	@grep -E "Number of violations" $(BUILD)/logs/5_4_eco_route.log | tail -1
 	@head -8 $(BUILD)/reports/5_4_eco.txt
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.hash
