@@ -28,7 +28,7 @@ OPENROAD ?= openroad -exit -no_init
 STAGE_ENV = BUILD_DIR=$(BUILD) TOP=$(TOP) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) SDC_FLOW=$(SDC_FLOW) \
   PLACE_DENSITY=$(PLACE_DENSITY) FAST_PLACE=$(FAST_PLACE)
 
-.PHONY: all synth floorplan scan pdn place cts grt route eco final gds signoff bumps check-bumps count ci ci-flow check-floorplan clean-flow stitch scan-shift reset-x reset-x-synth picture FORCE
+.PHONY: all synth floorplan scan pdn place cts grt route eco final gds gds-picture signoff bumps check-bumps count ci ci-flow check-floorplan clean-flow stitch scan-shift reset-x reset-x-synth picture FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -245,3 +245,9 @@ clean-flow:
 -include model/model.mk
 -include flow/checks.mk
 -include flow/gls.mk
+
+# Picture of the GDS, every layer
+GDS_PNG ?= runs/layout_gds.png
+
+gds-picture: $(BUILD)/6_final.gds
+	$${PYTHON_EXE:-python3} scripts/gds_png.py $(BUILD)/6_final.gds $(GDS_PNG) 1400

@@ -67,6 +67,9 @@ buffers, a buffer at the clk pin) with a hold margin of 15 ps.
        540 ps (skew 325 ps), against 226 to 299 ps in trial J before any repair. With placement parasitics
        the same database's arrivals are normal (198 ps at the worst hold endpoint). Stopped there.
 
+``layout_cts.png`` shows this placement after the tree and repair (macros red, flops green, other cells
+blue): the blue wedge at the north edge between the SRAMs is the hold buffers on the response inputs.
+
 The cause is not proved. The likeliest reading: at the 15 ps margin the hold repair put chains of six
 BUFx2 on each of the 440 ``rsp_data`` inputs and on the scan inputs (7,799 buffers against 2,694 at 10 ps),
 crowding the north edge, so that the global router detoured the clock nets there. The margin is back to 10 ps.
@@ -86,3 +89,109 @@ With the routed parasitics, setup repair took 1,144 failing endpoints to WNS +5.
 1,028 failing endpoints (worst -55.8 ps) to -13.0 ps (TNS -60.8 ps) with 113 buffers (RSZ-0064), far from
 pass 2's -276.8 ps, though pass 2's figure was read after the incremental route, which pass 3 had not
 finished when it was stopped at landing. The arrivals after that route are the next thing to read.
+
+Pass 3's repair, read again
+---------------------------
+
+At the start of the next session, pass 3's tree database was carried through the global-route stage once
+more, with the repair unchanged but the nets then routed from scratch in a second session in place of the
+incremental route (commit a25e2cf's ``flow/grt_route.tcl``). The repair repeated pass 3's figures exactly
+(setup to +5.1 ps; hold from -55.8 ps to -13.0 ps, 113 hold buffers by RSZ-0032). A count of the
+instances, though, shows 2,017 more buffers than the tree database, 1,934 of them named ``hold*``: the
+resizer's message counts only a part of what it inserts. Of those 1,934, 1,535 drive another buffer
+(chains), 319 drive scan inputs, and 550 stand in one 20 um tile at the north edge (x 100 to 120 um,
+y 140 um up), with 154 more in the tile below: the response inputs. The global route of that placement
+needed 31 extra iterations in 30 minutes and had not ended when it was stopped, against 10 iterations
+and 3.4 minutes before the repair. This is the crowding that pass 2's figures pointed to.
+
+Pass 4
+------
+
+Commit a25e2cf: the platform's HB delay cells freed for hold repair, the nets routed from scratch after
+the global-route repair, and the ECO stage in the flow, from the tree on (placement and stitching are
+pass 3's, unchanged), 12 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Tree and repair (``5_1_cts``)
+     - 2,741 hold buffers (RSZ-0032) in place of pass 3's 5,157; WNS +4.6 ps, worst hold +9.6 ps, 67,312
+       instances (pass 3: 69,745). 6 minutes
+   * - Global route before repair
+     - No overflow. Clock arrivals with the routed parasitics: skew 87.4 ps slow and 88.4 ps fast,
+       insertion 302.8 ps slow
+   * - Repair at global route
+     - Setup to WNS +5.1 ps; hold to +8.4 ps (2 cells resized, no buffers). 67,890 instances
+   * - Global route from scratch (``5_2_grt``)
+     - No overflow (27.2% of resources), 12 extra iterations, 4.9 minutes. Skew 81.9 ps slow and 80.3 ps
+       fast, insertion 308.6 ps slow; the latest sinks are ``refetch.group_long`` and
+       ``refetch.group_marks`` behind one gate. Timing with these routes: WNS -105.7 ps, TNS -9,541 ps
+       (context store write address, context state), worst hold -21.8 ps (scan inputs): the new routes are
+       not the ones that the repair saw
+   * - Detailed route (``5_3_route``)
+     - 58 minutes at 12 threads (peak 26.7 GB), 20 iterations: 26,751 markers after the first, 4,930,
+       4,192, 206, then 2 from the fifth to the last. Both are M4 spacing between the wire to
+       ``memory_rdata[0]`` of one staging SRAM and the obstruction of the SRAM above it: the floorplan
+       stacks each column's two staging macros (16.72 x 42 um) with no gap (one's top edge and the other's
+       bottom edge at y = 109.2 um), and that pin lies at the shared edge. Cell area 18,888 um2, 61%
+       utilization. No antenna rule in the kit, so no antenna finding
+   * - Timing of the routed layout, extracted (``5_4_eco_before``)
+     - WNS -170.2 ps, TNS -28,470 ps (context state, context store write address), worst hold -23.4 ps
+       (scan inputs)
+   * - ECO, first form (incremental)
+     - Repair against the extracted parasitics: setup to +0.6 ps with 148 resized cells and 16 pin swaps,
+       hold to +5.1 ps with 47 buffers, 854 nets touched. The incremental global route and detailed route
+       of those nets failed: 11,812 nets whose guides missed a pin, and the router's connectivity check
+       stopped the run (``checkConnectivity break``, ``scan_en`` among the nets). The ECO now clears every
+       signal wire after the repair and routes the design afresh (commit e19dd76)
+
+Pass 4's routed layout, without the ECO: the full sign-off run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the ECO ran, the routed database (``5_3_route``) went through the flow's fill and GDS stages unchanged
+(``build/pass4raw``: 104,464 fill and decap cells; GDS streamed by KLayout, the SRAMs black boxes) and the
+full ``signoff run signoff/hjp.toml -D odb=build/pass4raw/6_final.odb -D gds=build/pass4raw/6_final.gds
+--out build/signoff/pass4raw -j 3`` judged it: the first full run on a routed layout of the frozen RTL.
+Excerpts are in ``excerpts/pass4_signoff.txt``.
+
+- Pass: lock, design, size, structure, placement, equiv, lvs (no LVS deck in the kit: metal and vias traced
+  to the cells' pins, SRAMs as black boxes), crossings, grid, bench, power, coverage, parasitics, corners,
+  macros, gatesim (24 runs of the bench on the final netlist), rtl, mutants.
+- slack: func and capture at SS miss setup at 714 endpoints: 712 are functional (worst -170.2 ps, context
+  state from the refetch word, as the flow's own extraction gave) and 2 are scan inputs where a chain
+  crosses between ``clk`` and ``reg_clk`` (``scan_in[0]`` to ``bridge.held_wdata[3]_reg/SI``, -665.9 ps;
+  the lockup latch to ``sequencer.start_sync.meta_reg/SI``, -221.6 ps). Those two pairs of asynchronous
+  clocks are timed at their closest edges in func and capture, where ``scan_en`` is 0 and the scan input
+  is not selected; the flow's SDC leaves every ``*/SI`` out of setup, so the repair never saw them. Hold
+  misses at FF and TT in func, shift and capture: 18 endpoints at FF, worst -23.4 ps, on scan inputs and
+  context state.
+- electrical: 264 pins over the 320 ps slew limit at SS (worst 664 ps), 100 at TT, 91 at FF, in every
+  mode: the flow repaired slew only against estimated parasitics.
+- ir: VDD 2.27% (15.9 mV) passes the 2.4% limit; VSS 3.66% (25.6 mV) fails, worst at the two queue SRAMs on
+  the west edge (x 10.5 um), which lie 44 um from the nearest column of VSS bumps (VSS bumps at x = 44, 94,
+  144 and 194 um; VDD at 19, 69, 119 and 169 um).
+- routing: the 2 M4 spacing markers of the detailed route, at the stacked staging SRAMs.
+- drc: M6.W.3 (2) and M7.W.3 (4) near the core's centre (x 100 to 103 um, y 79 um): the clock trunk's
+  non-default rule draws M6 and M7 at exactly twice their minimum width, which ASAP7 forbids ("width may not
+  be an even integer multiple of its minimum width").
+
+The own checks on the same database: SLVT 2.24% (1,414 of 63,146 logic cells) passes; chains pass (16,
+616 and 615 flops, 0.16%); scan shift passes (315,921 checks); MBIST through the TAP passes in 19,894 core
+cycles; the four-state reset passes (124,414 samples); the clock check fails on skew: 97.6 ps slow and
+89.0 ps fast against 80, with insertion 312.7 ps slow (limit 350). The latest sinks at the slow corner are
+``refetch.group_marks`` and ``group_long`` behind one split gate, the earliest ``contexts.entry_value``.
+
+Pass 4's ECO, second form
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit e19dd76: the same repair against the extracted parasitics (``repair_design`` inserted 24 buffers on
+61 nets; setup to +0.6 ps with 148 resized cells; hold to +5.1 ps with 47 buffers; 67,961 instances),
+then every signal wire (64,695 nets) cleared and the design routed again from a fresh global route (no
+overflow, 27.3% of resources, 3.7 minutes) and detailed route (59 minutes at 12 threads, 27,443 markers
+after the first iteration, 2 from the fifth on: the same two at the stacked staging SRAMs). With the new
+routes extracted: WNS -86.5 ps (``contexts.read_epoch``, context state), TNS -4,729 ps, worst hold -7.1 ps
+(response data inputs, scan inputs), against -170.2 ps, -28,470 ps and -23.4 ps before the ECO. The repair
+met timing against the old routes; the new routes differ enough to leave misses. Fill: 104,451 cells.
+``layout_gds.png`` is this layout's GDS (``make gds-picture``).

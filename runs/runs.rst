@@ -4,8 +4,8 @@ Runs
 Every run that decided something, newest last. WNS and TNS are setup slack in func mode at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates, uncertainty, scan flops and clock gates; ideal clocks before the tree.
 Hold is the worst hold slack at the fast corner (FF, 0.77 V, 0 C) after the tree. Figures after the tree
-use estimated parasitics (placement or global route, as the row says), with the flow's constraints; no run
-has yet reached an extracted, routed layout.
+use estimated parasitics (placement or global route, as the row says), with the flow's constraints, until
+pass 4, whose figures are from extracted parasitics of the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -118,5 +118,29 @@ has yet reached an extracted, routed layout.
      - 0
      - 
      - 69,745
+     - 
+     - `first_full_pass.rst`
+   * - Pass 4: HB delay cells for hold, reroute from scratch after the global-route repair; routed layout
+       without the ECO
+     - 13a03ef RTL, flow of a25e2cf
+     - GDS; full sign-off run (``build/signoff/pass4raw``): 22 checks pass, slack, electrical, clocks, ir,
+       routing, drc and record fail
+     - -170.2 (sign-off, func SS, functional); -665.9 on a scan crossing
+     - -29.4 (714 endpoints at SS, 2 of them scan crossings)
+     - -23.4 (sign-off, FF)
+     - 0
+     - 2 router markers, 6 deck findings
+     - 67,890
+     - 9,297
+     - `first_full_pass.rst`
+   * - Pass 4 with the ECO (repair against extraction, whole design rerouted)
+     - 13a03ef RTL, flow of e19dd76
+     - GDS
+     - -86.5 (own extraction)
+     - -4.7
+     - -7.1 (own extraction)
+     - 0
+     - 2 router markers
+     - 67,961
      - 
      - `first_full_pass.rst`

@@ -6,19 +6,16 @@ memory, reads the bucket's 64-byte lines through the NIC's RDMA engine with up t
 compares the key with the four slots of every line, follows the chain and streams (probe row ID, build
 row ID) pairs to the DMA writer. It is one flat ASAP7 block on a 943 ps core clock with ten SRAM macros.
 
-![Placed layout after the clock tree](runs/layout_cts.png)
+![Routed layout of pass 4, GDS](runs/layout_gds.png)
 
 The RTL is frozen (below), passes its self-checking testbench, mutants and coverage, and the flow carries it
-from RTL through the clock tree and global route. It is **not signed off**. No routed layout of the frozen
-RTL has passed its own checks yet, so the full sign-off run, the IR and power runs and the gate-level
-checks on a routed netlist have not run; the open items are in `signoff/pending` and the run records in
-`runs/`. The first full pass reached detailed routing, but its clock tree left some gated registers on
-undriven clock nets (the chain check and the scan shift simulation caught it), and the second, with a sound
-tree, lost its clock skew in the global route's repair. A third, with the committed flow and a 10 ps hold
-margin, repaired at global route to +5.1 ps setup and -13.0 ps hold with 5,270 hold buffers, and was
-stopped at landing before its incremental route ended. The picture shows the placed design after the clock
-tree and repair of the second pass (macros red, flops green, other cells blue): the blue wedge at the north
-edge between the SRAMs is the hold buffers on the response inputs.
+from RTL to GDS. It is **not signed off**. Pass 4 (`runs/first_full_pass.rst`) is the first routed layout
+of the frozen RTL, and the first that the full `signoff run signoff/hjp.toml` has judged: lock, design,
+size, structure, placement, equiv, lvs, crossings, grid, bench, power, coverage, parasitics, corners,
+macros and gatesim pass; slack, electrical, ir and routing fail, with the figures in the table below and
+in `signoff/pending`. Of the own checks, SLVT share, chains, scan shift, MBIST through the TAP and the
+four-state reset pass on the routed netlist; clock skew fails (97.6 ps against 80). The picture is the GDS
+of that layout, every layer in KLayout's default colours.
 
 ## RTL freeze
 
@@ -33,49 +30,58 @@ Each row names the run that gave its figure; the RTL is that of commit 13a03ef i
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Sustained probe rate (`bench_lines_per_cycle`) | at least 0.8 lines per cycle | 0.824 | sign-off bench, `test=workload` (`signoff run --only lock,design,bench,coverage,mutants`, commit faedf06) |
+| Sustained probe rate (`bench_lines_per_cycle`) | at least 0.8 lines per cycle | 0.824 | sign-off bench, `test=workload` (`signoff run --only lock,design,bench,coverage,mutants`, commit faedf06; the same in the full run on pass 4) |
 | Response pin to hop request pin (`bench_hop_cycles`) | at most 6 cycles | 4 | sign-off bench, `test=latency` (same run) |
 | Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30 (one more proved equivalent), 19 of 20 | sign-off mutants (same run) |
 | Line and branch coverage | 90% each | 99.78% of lines (909 of 911), 99.56% of branches (449 of 451) | sign-off coverage (same run) |
 | Placed setup slack, func, slow corner, ideal clocks | within 5% of 943 ps (-47 ps) | -40.2 ps, TNS -732 ps | placement, `runs/first_full_pass.rst` |
-| Setup and hold in every mode, SS and FF, with OCV | no negative slack | not run on a routed layout; at global route (pass 2): setup -675.6 ps, hold -276.8 ps | `runs/first_full_pass.rst` |
-| Insertion delay from the corner pin, every `clk` sink, each corner | at most 350 ps | 299.1 ps slow at global route before repair (trial J); 540 ps after repair (pass 2) | `runs/clock_tree.rst`, `runs/first_full_pass.rst` |
-| Clock skew over every `clk` sink, each corner | at most 80 ps | 73.4 ps slow, 66.5 ps fast at global route before repair (trial J); 325 ps after repair (pass 2) | same |
-| Longest scan chain over the shortest | at most 2% | 0.16% (616 and 615 flops, 16 chains, one lockup latch) | `make stitch`, `make check-chains` on pass 2's tree database |
-| Scan shift through every chain | passes | passes, 315,921 checks, on pass 2's netlist after the tree and repair (the routed netlist adds only fill) | `make scan-shift-final` |
-| Four-state reset simulation | no control output unknown | passes on the RTL and on pass 2's netlist after the tree and repair | `make reset-x`, `make reset-x-final` |
-| MBIST through the TAP on every macro | within 50,000 core cycles on the routed netlist | passes in 19,894 cycles on pass 2's netlist after the tree and repair; not yet on a routed netlist | `make mbist-tap-final` |
-| SLVT share of cells | at most 25% | 2.24% (pass 1 after global route) | `make check-slvt` |
+| Setup and hold in every mode, SS, TT and FF, with OCV | no negative slack | setup -170.2 ps (functional, func and capture at SS, 712 endpoints) and -665.9 ps on a scan input crossing from `clk` to `reg_clk`; hold -23.4 ps at FF (18 endpoints) | pass 4, full sign-off run on its routed layout without the ECO (`build/signoff/pass4raw`, flow of commit a25e2cf), `runs/first_full_pass.rst` |
+| Insertion delay from the corner pin, every `clk` sink, each corner | at most 350 ps | 312.7 ps slow, 244.9 ps fast | own clock check on the same layout |
+| Clock skew over every `clk` sink, each corner | at most 80 ps | 97.6 ps slow, 89.0 ps fast (missed) | same |
+| Clock-pin slew, port registers near the mean arrival | sign-off's clocks check | 4 pins at 94.5 ps against 60 (TT); 84 of 1,581 port registers beyond 47.15 ps at FF | pass 4, full sign-off run on its routed layout without the ECO (`build/signoff/pass4raw`, flow of commit a25e2cf), `runs/first_full_pass.rst` |
+| Longest scan chain over the shortest | at most 2% | 0.16% (616 and 615 flops, 16 chains, one lockup latch) | `make check-chains` on the same layout |
+| Scan shift through every chain | passes | passes, 315,921 checks, on the routed netlist | `make scan-shift-final` on the same layout |
+| Four-state reset simulation | no control output unknown | passes on the RTL and on the routed netlist (124,414 samples) | `make reset-x`, `make reset-x-final` on the same layout |
+| MBIST through the TAP on every macro | within 50,000 core cycles on the routed netlist | passes in 19,894 cycles | `make mbist-tap-final` on the same layout |
+| Gate-level bench on the final netlist | passes | passes (24 runs) | pass 4, full sign-off run on its routed layout without the ECO (`build/signoff/pass4raw`, flow of commit a25e2cf), `runs/first_full_pass.rst` |
+| SLVT share of cells | at most 25% | 2.24% (1,414 of 63,146 logic cells) | `make check-slvt` on the same layout |
 | Starting utilization | 54% | 54.0% | floorplan |
 | Outline | about 1.4:1, long edges north and south | core 208.386 x 149.040 um, die 212.706 x 153.360 um, fixed at RTL freeze | floorplan |
-| Placed instances | about 50,000 (estimate) | 74,571 after the tree, repair and global route (pass 2), of which 9,303 hold buffers; about 62,700 after stitching | `runs/first_full_pass.rst`, `runs/lanes_count.rst` |
-| Global-route overflow | none | none (27.7% of resources used) | pass 2 |
-| Static IR drop at 1.25 x workload power | at most 3% (2.4% at workload power) | not run (needs a routed layout) | |
+| Placed instances | about 50,000 (estimate) | 67,890 after the tree, repair and global route (pass 4), of which 2,741 hold buffers; 9,297 um2 of cells by sign-off's count | `runs/first_full_pass.rst` |
+| Global-route overflow | none | none (27.2% of resources) | pass 4 |
+| Routing and DRC | no marker | 2 router markers (M4 spacing at the stacked staging SRAMs); 6 deck findings (M6.W.3, M7.W.3 on the clock trunk) | pass 4, full sign-off run on its routed layout without the ECO (`build/signoff/pass4raw`, flow of commit a25e2cf), `runs/first_full_pass.rst` |
+| Workload power | | 85.92 mW | same run |
+| Static IR drop at workload power | at most 2.4% | VDD 2.27%; VSS 3.66% (missed, at the west-edge queue SRAMs) | same run |
 
 ## Open items and known weaknesses
 
-- **No routed layout, no full sign-off run.** `signoff run signoff/hjp.toml` in full has not run on a
-  routed layout of the frozen RTL. The function checks (lock, design, bench, coverage, mutants) pass, and
-  size, structure, equiv, rtl and crossings pass on the stitched placement (`build/signoff/pre-equiv`), but
-  timing in every mode and corner, routing, antenna, drc, lvs, power, ir, gatesim and the rest wait for a
-  routed layout.
-- **Clock tree after repair.** Trial J meets both clock targets at global route before repair, but after
-  the repair at the 15 ps hold margin and the incremental route the arrivals spread to 325 ps. The likeliest
-  cause, not yet proved, is the crowd of hold buffers at the north edge (the response inputs). The margin is
-  back at 10 ps; the platform's hold cells (HB*, barred with the other `*xp*` cells) are the next change to
-  try. `runs/first_full_pass.rst` has the figures.
-- **Trial D's tree was wrong.** Detaching the gates' outputs during tree synthesis left some gated
-  registers on undriven clock nets. The flow no longer does this; the own chain check and the scan shift
-  simulation catch it.
-- **Detailed routing** stalled at 30 Rect Only markers on the trunk's double-width M5; the route stage now
-  keeps the trunk's double width on M6 and M7 only and bounds the iterations at 20. Not yet seen to route
-  clean.
-- **Fill and GDS stages** (`flow/final.tcl`, `scripts/stream_gds.sh`) have not yet run on a routed
-  database, so the GDS, drc and lvs are untried.
-- **ECO stage.** A scripted ECO on the routed database (extracted parasitics, repair, incremental route) is
-  drafted but not in the flow, since no routed database exists to run it on.
-- **IR and straps.** The M8 and M9 straps are the planned 1.6 um at a 10 um pitch; they have not been
-  sized from a drop map.
+Each has a row in `signoff/pending`; the figures are pass 4's (`runs/first_full_pass.rst`).
+
+- **Setup and hold.** The routed layout without the ECO misses setup by up to 170.2 ps at SS (712
+  functional endpoints) and hold by up to 23.4 ps at FF. The scripted ECO (`make eco`) repairs against
+  the extracted parasitics; on pass 4 it reached +0.6 ps setup and +5.1 ps hold before rerouting, but its
+  first, incremental reroute failed (below), and the rerouted layout's figures are in the run record.
+- **Scan crossings timed at speed.** Where a chain passes between `clk` and `reg_clk` (`scan_in[0]` into
+  the register bridge, and the lockup latch out of it), func and capture time the scan input at the two
+  clocks' closest edges, though `scan_en` is 0 there and the scan input unselected: -665.9 ps and
+  -221.6 ps. The SDC needs a written exception for these two crossings (a bounded delay with hold
+  removed, as for the other crossings); not yet made.
+- **Clock tree.** Skew 97.6 ps slow and 89.0 ps fast against 80; clock-pin slew at 4 pins 94.5 ps against
+  60 at TT; 84 port registers at FF lie beyond 47.15 ps of the mean arrival. Insertion (312.7 ps) passes.
+- **Clock trunk width.** The trunk's non-default rule draws M6 and M7 at exactly twice the minimum width,
+  which the deck forbids (M6.W.3, M7.W.3, 6 findings). A width of three times the minimum, or the
+  default width with double spacing, is the fix; not yet made.
+- **Stacked staging SRAMs.** Each column's two staging macros touch (y = 109.2 um), and the wire to the
+  lower macro's `memory_rdata[0]` breaks M4 spacing to the upper one: 2 router markers that 20
+  iterations did not clear. The floorplan needs a gap between them; not yet made.
+- **IR drop on VSS.** 3.66% against 2.4% at the west-edge queue SRAMs, 44 um from the nearest column of
+  VSS bumps; VDD 2.27% passes. The straps and the macro grid there are to be sized from this map.
+- **Slew after routing.** 264 pins over 320 ps at SS before the ECO, which runs `repair_design` against
+  the extracted parasitics.
+- **ECO reroute.** The ECO's incremental reroute of the 854 nets that its repair touched failed on the
+  router's connectivity check (11,812 nets whose guides missed a pin), so the ECO clears every signal
+  wire and routes the design again: about an hour of detailed route at 12 threads.
+- **Record.** `runs/signoff.csv` is not yet written: no full run on the final layout with `--record`.
 - **Mutant survivors** (sign-off's draw on the final bench): a per-context skip bit of one context, the
   SRAM pattern check's reset value (cleared when a run starts, so unseen at the ports), a chip enable stuck
   at 1 (extra reads never used) and one arm of the parking room count (a parked line waits longer).
@@ -120,13 +126,14 @@ as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: `signoff run signoff/hjp.toml --only lock,design,bench,mutants`, the reference model's self-test, the reset X simulation, the flow through global placement with its checks and the floorplan check, and `signoff run --early` on the placed database (about 11 minutes) |
-| `make` | RTL to GDS in `build/hjp/`: synthesis, floorplan, scan flops, power grid, placement, scan stitching, clock tree and repair, global route and repair, detailed route, fill, netlists, DEF and GDS; a stage reruns only when the contents of what it reads change |
+| `make` | RTL to GDS in `build/hjp/`: synthesis, floorplan, scan flops, power grid, placement, scan stitching, clock tree and repair, global route and repair, detailed route, ECO against extracted parasitics, fill, netlists, DEF and GDS; a stage reruns only when the contents of what it reads change |
 | `make signoff` | `make`, then the full `signoff run signoff/hjp.toml` and the own checks below; it fails if any of them fails |
 | `make own-checks` | Clock insertion and skew over every `clk` sink at each corner, SLVT share, utilization by stage, scan chains traced against the chain file (`CHECK_DB`, default the final database) |
 | `make scan-shift-final mbist-tap-final reset-x-final` | Gate-level scan shift through every chain, MBIST through the TAP, and the four-state reset simulation, on a database (`GLS_DB`, default the final one) |
 | `make check-bumps`, `make bumps` | Compare or copy the bump feed points that the power grid writes and the sign-off configuration reads |
 | `make count LANES=1` | Trial synthesis with the other lane count, in `build/hjp/lanes1/` |
-| `make picture PICTURE_DB=... PICTURE_PNG=...` | A layout picture of a database |
+| `make picture PICTURE_DB=... PICTURE_PNG=...` | A layout picture of a database (cells by kind) |
+| `make gds-picture GDS_PNG=...` | A picture of the final GDS, every layer |
 | `make model` | The two Murphi models with rumur (about four minutes; outside CI) |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
