@@ -135,7 +135,7 @@ pass 3's, unchanged), 12 threads.
        4,192, 206, then 2 from the fifth to the last. Both are M4 spacing between the wire to
        ``memory_rdata[0]`` of one staging SRAM and the obstruction of the SRAM above it: the floorplan
        stacks each column's two staging macros (16.72 x 42 um) with no gap (one's top edge and the other's
-       bottom edge at y = 109.2 um), and that pin lies at the shared edge. Cell area 18,888 um2, 61%
+       bottom edge at y = 109.2 um), and that pin lies at the common edge. Cell area 18,888 um2, 61%
        utilization. No antenna rule in the kit, so no antenna finding
    * - Timing of the routed layout, extracted (``5_4_eco_before``)
      - WNS -170.2 ps, TNS -28,470 ps (context state, context store write address), worst hold -23.4 ps
@@ -195,3 +195,19 @@ routes extracted: WNS -86.5 ps (``contexts.read_epoch``, context state), TNS -4,
 (response data inputs, scan inputs), against -170.2 ps, -28,470 ps and -23.4 ps before the ECO. The repair
 met timing against the old routes; the new routes differ enough to leave misses. Fill: 104,451 cells.
 ``layout_gds.png`` is this layout's GDS (``make gds-picture``).
+
+Sign-off on the ECO's layout (``signoff run signoff/hjp.toml --only slack,electrical,clocks,routing,drc,parasitics,corners
+-j 8``, ``build/signoff/hjp``; the rest of the full run was left out for time, and judged the layout
+before the ECO above):
+
+- slack: functional setup at SS -86.5 ps (``contexts.read_epoch`` from ``context_digits``), 209 endpoints,
+  -4.73 ns in all, equal to the flow's own extraction; the two scan crossings as before (-669.3 ps);
+  hold at FF -7.5 ps at 32 endpoints, 23 of them ``responses.arrive_data`` from the ``rsp_data`` inputs.
+- electrical: 203 pins over the slew limit at SS (worst 628 ps), 42 at TT, 23 at FF; one pin 0.5 fF over
+  its capacitance limit (``wire25203``, 23.55 fF against 23.04).
+- parasitics and corners pass.
+
+Own checks on the ECO's layout (``make own-checks``, ``make scan-shift-final mbist-tap-final
+reset-x-final``): SLVT 2.34% (1,479 of 63,217), utilization by stage, chains, scan shift, MBIST through
+the TAP and reset X pass; the clock check fails: skew 108.1 ps slow and 97.1 ps fast, insertion 324.4 ps
+slow and 252.7 ps fast. The reroute moved the clock's wires too, and the skew grew by 10 ps.

@@ -10,12 +10,15 @@ row ID) pairs to the DMA writer. It is one flat ASAP7 block on a 943 ps core clo
 
 The RTL is frozen (below), passes its self-checking testbench, mutants and coverage, and the flow carries it
 from RTL to GDS. It is **not signed off**. Pass 4 (`runs/first_full_pass.rst`) is the first routed layout
-of the frozen RTL, and the first that the full `signoff run signoff/hjp.toml` has judged: lock, design,
-size, structure, placement, equiv, lvs, crossings, grid, bench, power, coverage, parasitics, corners,
-macros and gatesim pass; slack, electrical, ir and routing fail, with the figures in the table below and
-in `signoff/pending`. Of the own checks, SLVT share, chains, scan shift, MBIST through the TAP and the
-four-state reset pass on the routed netlist; clock skew fails (97.6 ps against 80). The picture is the GDS
-of that layout, every layer in KLayout's default colours.
+of the frozen RTL, and the first that the full `signoff run signoff/hjp.toml` has judged, on its routed
+database before the ECO: lock, design, size, structure, placement, equiv, lvs, crossings, grid, bench,
+power, coverage, parasitics, corners, macros, gatesim, rtl, mutants, constrained, exceptions, sdc and
+goals pass; slack, electrical, clocks, ir, routing, drc and record fail, with their figures in the table
+below and in `signoff/pending`. The scripted ECO then halved the setup miss (-170.2 ps to -86.5 ps) and
+took hold from -23.4 ps to -7.5 ps, by a partial run on its layout. Of the own checks, SLVT share, chains,
+scan shift, MBIST through the TAP and the four-state reset pass on the routed netlist; clock skew fails
+(108.1 ps against 80). The picture is the GDS of the ECO's layout, every layer in KLayout's default
+colours (`make gds-picture`).
 
 ## RTL freeze
 
@@ -35,16 +38,16 @@ Each row names the run that gave its figure; the RTL is that of commit 13a03ef i
 | Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30 (one more proved equivalent), 19 of 20 | sign-off mutants (same run) |
 | Line and branch coverage | 90% each | 99.78% of lines (909 of 911), 99.56% of branches (449 of 451) | sign-off coverage (same run) |
 | Placed setup slack, func, slow corner, ideal clocks | within 5% of 943 ps (-47 ps) | -40.2 ps, TNS -732 ps | placement, `runs/first_full_pass.rst` |
-| Setup and hold in every mode, SS, TT and FF, with OCV | no negative slack | setup -170.2 ps (functional, func and capture at SS, 712 endpoints) and -665.9 ps on a scan input crossing from `clk` to `reg_clk`; hold -23.4 ps at FF (18 endpoints) | pass 4, full sign-off run on its routed layout without the ECO (`build/signoff/pass4raw`, flow of commit a25e2cf), `runs/first_full_pass.rst` |
-| Insertion delay from the corner pin, every `clk` sink, each corner | at most 350 ps | 312.7 ps slow, 244.9 ps fast | own clock check on the same layout |
-| Clock skew over every `clk` sink, each corner | at most 80 ps | 97.6 ps slow, 89.0 ps fast (missed) | same |
+| Setup and hold in every mode, SS, TT and FF, with OCV | no negative slack | after the ECO: setup -86.5 ps (functional, SS, 209 endpoints, -4.73 ns in all) and -669.3 ps on a scan input crossing from `clk` to `reg_clk`; hold -7.5 ps at FF (32 endpoints). Before the ECO: -170.2 ps and -23.4 ps | ECO's layout: `signoff run --only slack,electrical,clocks,routing,drc,parasitics,corners` (`build/signoff/hjp`, flow of e19dd76); before: the full run (`build/signoff/pass4raw`, flow of a25e2cf); `runs/first_full_pass.rst` |
+| Insertion delay from the corner pin, every `clk` sink, each corner | at most 350 ps | 324.4 ps slow, 252.7 ps fast after the ECO (312.7 and 244.9 before) | own clock check on each layout |
+| Clock skew over every `clk` sink, each corner | at most 80 ps | 108.1 ps slow, 97.1 ps fast after the ECO; 97.6 and 89.0 before (missed) | same |
 | Clock-pin slew, port registers near the mean arrival | sign-off's clocks check | 4 pins at 94.5 ps against 60 (TT); 84 of 1,581 port registers beyond 47.15 ps at FF | pass 4, full sign-off run on its routed layout without the ECO (`build/signoff/pass4raw`, flow of commit a25e2cf), `runs/first_full_pass.rst` |
-| Longest scan chain over the shortest | at most 2% | 0.16% (616 and 615 flops, 16 chains, one lockup latch) | `make check-chains` on the same layout |
-| Scan shift through every chain | passes | passes, 315,921 checks, on the routed netlist | `make scan-shift-final` on the same layout |
-| Four-state reset simulation | no control output unknown | passes on the RTL and on the routed netlist (124,414 samples) | `make reset-x`, `make reset-x-final` on the same layout |
-| MBIST through the TAP on every macro | within 50,000 core cycles on the routed netlist | passes in 19,894 cycles | `make mbist-tap-final` on the same layout |
+| Longest scan chain over the shortest | at most 2% | 0.16% (616 and 615 flops, 16 chains, one lockup latch) | `make check-chains` on each layout |
+| Scan shift through every chain | passes | passes, 315,921 checks, on the routed netlist before and after the ECO | `make scan-shift-final` on each layout |
+| Four-state reset simulation | no control output unknown | passes on the RTL and on the routed netlist before and after the ECO (124,414 samples) | `make reset-x`, `make reset-x-final` on each layout |
+| MBIST through the TAP on every macro | within 50,000 core cycles on the routed netlist | passes in 19,894 cycles, before and after the ECO | `make mbist-tap-final` on each layout |
 | Gate-level bench on the final netlist | passes | passes (24 runs) | pass 4, full sign-off run on its routed layout without the ECO (`build/signoff/pass4raw`, flow of commit a25e2cf), `runs/first_full_pass.rst` |
-| SLVT share of cells | at most 25% | 2.24% (1,414 of 63,146 logic cells) | `make check-slvt` on the same layout |
+| SLVT share of cells | at most 25% | 2.34% (1,479 of 63,217 logic cells) after the ECO; 2.24% before | `make check-slvt` on each layout |
 | Starting utilization | 54% | 54.0% | floorplan |
 | Outline | about 1.4:1, long edges north and south | core 208.386 x 149.040 um, die 212.706 x 153.360 um, fixed at RTL freeze | floorplan |
 | Placed instances | about 50,000 (estimate) | 67,890 after the tree, repair and global route (pass 4), of which 2,741 hold buffers; 9,297 um2 of cells by sign-off's count | `runs/first_full_pass.rst` |
@@ -57,16 +60,18 @@ Each row names the run that gave its figure; the RTL is that of commit 13a03ef i
 
 Each has a row in `signoff/pending`; the figures are pass 4's (`runs/first_full_pass.rst`).
 
-- **Setup and hold.** The routed layout without the ECO misses setup by up to 170.2 ps at SS (712
-  functional endpoints) and hold by up to 23.4 ps at FF. The scripted ECO (`make eco`) repairs against
-  the extracted parasitics; on pass 4 it reached +0.6 ps setup and +5.1 ps hold before rerouting, but its
-  first, incremental reroute failed (below), and the rerouted layout's figures are in the run record.
+- **Setup and hold.** The routed layout misses setup by up to 170.2 ps at SS (712 functional endpoints)
+  and hold by up to 23.4 ps at FF. The scripted ECO (`make eco`) repairs against the extracted
+  parasitics (+0.6 ps setup, +5.1 ps hold against the old routes), then routes the design again; with the
+  new routes the misses are -86.5 ps (209 endpoints) and -7.5 ps (32, mostly `rsp_data` inputs). A repair
+  that keeps the untouched routes is what would hold its gains.
 - **Scan crossings timed at speed.** Where a chain passes between `clk` and `reg_clk` (`scan_in[0]` into
   the register bridge, and the lockup latch out of it), func and capture time the scan input at the two
   clocks' closest edges, though `scan_en` is 0 there and the scan input unselected: -665.9 ps and
   -221.6 ps. The SDC needs a written exception for these two crossings (a bounded delay with hold
   removed, as for the other crossings); not yet made.
-- **Clock tree.** Skew 97.6 ps slow and 89.0 ps fast against 80; clock-pin slew at 4 pins 94.5 ps against
+- **Clock tree.** Skew 97.6 ps slow and 89.0 ps fast against 80 before the ECO, 108.1 and 97.1 after its
+  reroute; clock-pin slew at 4 pins 94.5 ps against
   60 at TT; 84 port registers at FF lie beyond 47.15 ps of the mean arrival. Insertion (312.7 ps) passes.
 - **Clock trunk width.** The trunk's non-default rule draws M6 and M7 at exactly twice the minimum width,
   which the deck forbids (M6.W.3, M7.W.3, 6 findings). A width of three times the minimum, or the
@@ -76,8 +81,8 @@ Each has a row in `signoff/pending`; the figures are pass 4's (`runs/first_full_
   iterations did not clear. The floorplan needs a gap between them; not yet made.
 - **IR drop on VSS.** 3.66% against 2.4% at the west-edge queue SRAMs, 44 um from the nearest column of
   VSS bumps; VDD 2.27% passes. The straps and the macro grid there are to be sized from this map.
-- **Slew after routing.** 264 pins over 320 ps at SS before the ECO, which runs `repair_design` against
-  the extracted parasitics.
+- **Slew after routing.** 264 pins over 320 ps at SS before the ECO, and 203 after it (its
+  `repair_design` saw the old routes), with one pin 0.5 fF over its capacitance limit.
 - **ECO reroute.** The ECO's incremental reroute of the 854 nets that its repair touched failed on the
   router's connectivity check (11,812 nets whose guides missed a pin), so the ECO clears every signal
   wire and routes the design again: about an hour of detailed route at 12 threads.
