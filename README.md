@@ -52,7 +52,7 @@ Each row names the run that gave its figure; the RTL is that of commit 13a03ef i
 | Outline | about 1.4:1, long edges north and south | core 208.386 x 149.040 um, die 212.706 x 153.360 um, fixed at RTL freeze | floorplan |
 | Placed instances | about 50,000 (estimate) | 67,890 after the tree, repair and global route (pass 4), of which 2,741 hold buffers; 9,297 um2 of cells by sign-off's count | `runs/first_full_pass.rst` |
 | Global-route overflow | none | none (27.2% of resources) | pass 4 |
-| Routing and DRC | no marker | 2 router markers (M4 spacing at the stacked staging SRAMs); 6 deck findings (M6.W.3, M7.W.3 on the clock trunk) | pass 4, full sign-off run on its routed layout without the ECO (`build/signoff/pass4raw`, flow of commit a25e2cf), `runs/first_full_pass.rst` |
+| Routing and DRC | no marker | 2 router markers (M4 spacing at the stacked staging SRAMs) before and after the ECO; the deck: 6 findings before the ECO (M6.W.3, M7.W.3 on the clock trunk), none after | the full run before the ECO (`build/signoff/pass4raw`) and the partial run after it (`build/signoff/hjp`) |
 | Workload power | | 85.92 mW | same run |
 | Static IR drop at workload power | at most 2.4% | VDD 2.27%; VSS 3.66% (missed, at the west-edge queue SRAMs) | same run |
 
@@ -74,8 +74,9 @@ Each has a row in `signoff/pending`; the figures are pass 4's (`runs/first_full_
   reroute; clock-pin slew at 4 pins 94.5 ps against
   60 at TT; 84 port registers at FF lie beyond 47.15 ps of the mean arrival. Insertion (312.7 ps) passes.
 - **Clock trunk width.** The trunk's non-default rule draws M6 and M7 at exactly twice the minimum width,
-  which the deck forbids (M6.W.3, M7.W.3, 6 findings). A width of three times the minimum, or the
-  default width with double spacing, is the fix; not yet made.
+  which the deck forbids (M6.W.3, M7.W.3, 6 findings on the layout before the ECO; the ECO's rerouted
+  layout happens to pass). A width of three times the minimum, or the default width with double spacing,
+  is the fix; not yet made.
 - **Stacked staging SRAMs.** Each column's two staging macros touch (y = 109.2 um), and the wire to the
   lower macro's `memory_rdata[0]` breaks M4 spacing to the upper one: 2 router markers that 20
   iterations did not clear. The floorplan needs a gap between them; not yet made.
