@@ -211,3 +211,8 @@ Own checks on the ECO's layout (``make own-checks``, ``make scan-shift-final mbi
 reset-x-final``): SLVT 2.34% (1,479 of 63,217), utilization by stage, chains, scan shift, MBIST through
 the TAP and reset X pass; the clock check fails: skew 108.1 ps slow and 97.1 ps fast, insertion 324.4 ps
 slow and 252.7 ps fast. The reroute moved the clock's wires too, and the skew grew by 10 ps.
+
+The rest of that partial run: drc passes (the deck finds nothing in the ECO's GDS); routing has the same
+2 markers; clocks: clock-pin slew now passes, but 113 of 1,581 port registers at FF (worst 56.5 ps,
+``responses.arrive_data[329]_reg``), 97 at TT and 16 at SS lie beyond 47.15 ps of the mean arrival, in
+func, capture and mbist. Excerpts are in ``excerpts/pass4_eco_signoff.txt``.

@@ -15,7 +15,8 @@ database before the ECO: lock, design, size, structure, placement, equiv, lvs, c
 power, coverage, parasitics, corners, macros, gatesim, rtl, mutants, constrained, exceptions, sdc and
 goals pass; slack, electrical, clocks, ir, routing, drc and record fail, with their figures in the table
 below and in `signoff/pending`. The scripted ECO then halved the setup miss (-170.2 ps to -86.5 ps) and
-took hold from -23.4 ps to -7.5 ps, by a partial run on its layout. Of the own checks, SLVT share, chains,
+took hold from -23.4 ps to -7.5 ps, by a partial run on its layout (slack, electrical, clocks and routing
+still fail there; drc, parasitics and corners pass). Of the own checks, SLVT share, chains,
 scan shift, MBIST through the TAP and the four-state reset pass on the routed netlist; clock skew fails
 (108.1 ps against 80). The picture is the GDS of the ECO's layout, every layer in KLayout's default
 colours (`make gds-picture`).
@@ -41,7 +42,7 @@ Each row names the run that gave its figure; the RTL is that of commit 13a03ef i
 | Setup and hold in every mode, SS, TT and FF, with OCV | no negative slack | after the ECO: setup -86.5 ps (functional, SS, 209 endpoints, -4.73 ns in all) and -669.3 ps on a scan input crossing from `clk` to `reg_clk`; hold -7.5 ps at FF (32 endpoints). Before the ECO: -170.2 ps and -23.4 ps | ECO's layout: `signoff run --only slack,electrical,clocks,routing,drc,parasitics,corners` (`build/signoff/hjp`, flow of e19dd76); before: the full run (`build/signoff/pass4raw`, flow of a25e2cf); `runs/first_full_pass.rst` |
 | Insertion delay from the corner pin, every `clk` sink, each corner | at most 350 ps | 324.4 ps slow, 252.7 ps fast after the ECO (312.7 and 244.9 before) | own clock check on each layout |
 | Clock skew over every `clk` sink, each corner | at most 80 ps | 108.1 ps slow, 97.1 ps fast after the ECO; 97.6 and 89.0 before (missed) | same |
-| Clock-pin slew, port registers near the mean arrival | sign-off's clocks check | 4 pins at 94.5 ps against 60 (TT); 84 of 1,581 port registers beyond 47.15 ps at FF | pass 4, full sign-off run on its routed layout without the ECO (`build/signoff/pass4raw`, flow of commit a25e2cf), `runs/first_full_pass.rst` |
+| Clock-pin slew, port registers near the mean arrival | sign-off's clocks check | after the ECO: slew passes; 113 of 1,581 port registers beyond 47.15 ps at FF (worst 56.5 ps), 97 at TT, 16 at SS. Before: 4 pins at 94.5 ps against 60 (TT), 84 port registers at FF | pass 4, full sign-off run on its routed layout without the ECO (`build/signoff/pass4raw`, flow of commit a25e2cf), `runs/first_full_pass.rst` |
 | Longest scan chain over the shortest | at most 2% | 0.16% (616 and 615 flops, 16 chains, one lockup latch) | `make check-chains` on each layout |
 | Scan shift through every chain | passes | passes, 315,921 checks, on the routed netlist before and after the ECO | `make scan-shift-final` on each layout |
 | Four-state reset simulation | no control output unknown | passes on the RTL and on the routed netlist before and after the ECO (124,414 samples) | `make reset-x`, `make reset-x-final` on each layout |
@@ -71,8 +72,8 @@ Each has a row in `signoff/pending`; the figures are pass 4's (`runs/first_full_
   -221.6 ps. The SDC needs a written exception for these two crossings (a bounded delay with hold
   removed, as for the other crossings); not yet made.
 - **Clock tree.** Skew 97.6 ps slow and 89.0 ps fast against 80 before the ECO, 108.1 and 97.1 after its
-  reroute; clock-pin slew at 4 pins 94.5 ps against
-  60 at TT; 84 port registers at FF lie beyond 47.15 ps of the mean arrival. Insertion (312.7 ps) passes.
+  reroute; clock-pin slew at 4 pins 94.5 ps against 60 at TT before the ECO (none after); port registers
+  beyond 47.15 ps of the mean arrival, 113 at FF after the ECO (84 before). Insertion (324.4 ps) passes.
 - **Clock trunk width.** The trunk's non-default rule draws M6 and M7 at exactly twice the minimum width,
   which the deck forbids (M6.W.3, M7.W.3, 6 findings on the layout before the ECO; the ECO's rerouted
   layout happens to pass). A width of three times the minimum, or the default width with double spacing,
