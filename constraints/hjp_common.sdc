@@ -138,3 +138,19 @@ set_false_path -hold -from [get_clocks clk] -to [get_pins {tap.busy_sync.meta_re
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {tap.result_fail*_reg/D}]
 # Held word, no hold requirement
 set_false_path -hold -from [get_clocks clk] -to [get_pins {tap.result_fail*_reg/D}]
+
+# Scan chain 0 starts in the reg_clk domain at scan_in[0] and leaves it through
+# scan_lockup_0 (the stitcher puts the smallest domain first). Outside shift,
+# scan_en holds every SI pin unselected, so these two crossings carry no data
+# and get the crossings' bound rather than the two clocks' closest edges.
+# Shift times them at one period, with hold.
+if {$hjp_mode ne "shift" && [llength [get_cells -quiet scan_lockup_0]]} {
+  # Chain 0's entry into reg_clk, unselected outside shift
+  set_max_delay 943 -ignore_clock_latency -from [get_ports {scan_in[0]}] -to [get_clocks reg_clk]
+  # Unselected scan input, no hold requirement outside shift
+  set_false_path -hold -from [get_ports {scan_in[0]}] -to [get_clocks reg_clk]
+  # Chain 0's exit from reg_clk through its lockup latch, unselected outside shift
+  set_max_delay 943 -ignore_clock_latency -from [get_cells scan_lockup_0] -to [get_clocks clk]
+  # Unselected scan input, no hold requirement outside shift
+  set_false_path -hold -from [get_cells scan_lockup_0] -to [get_clocks clk]
+}

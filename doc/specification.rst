@@ -385,7 +385,7 @@ Hold uncertainty is 8 ps on every clock. The three clocks are asynchronous to ea
 In scan shift, ``clk`` and ``reg_clk`` come from one tester source.
 
 ``clk`` enters at the southwest corner, where the chip's clock spine drops. A trunk on M6 and M7, with
-double width and double spacing, runs about 100 + 71.5 = 171.5 um to the middle of the core, and a
+triple width (the deck forbids even multiples of the minimum width on M6 and M7) and double spacing, runs about 100 + 71.5 = 171.5 um to the middle of the core, and a
 balanced tree with SLVT clock buffers fans out from there. At the slow corner the trunk costs about 70 ps
 and the tree about 250 ps. Insertion delay is planned at 320 ps against the specification's limit of
 350 ps, and skew at 60 ps against 80 ps, with every gated branch balanced. An early tree on the first
@@ -688,7 +688,42 @@ matches streaming). Because the drop is linear in current, the limit at the work
      - 24 mW
 
 The SRAMs alone are then 24 mW / 0.0286 mm2 = 0.84 W/mm2 over a 200 x 143 um core, and the M8 and M9 straps
-are sized from an early drop analysis on the first placement.
+are sized from the drop map of the first routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch per net
+   * - M1, M2
+     - rails
+     - 0.018 um
+     - 0.54 um (one row)
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+   * - M8, M9
+     - horizontal, vertical
+     - 1.5 um
+     - 5 um
+
+On the first routed layout (pass 4, with 1.6 um M8 and M9 straps every 10 um and M7 every 21.6 um) VSS
+dropped 3.66%. The map pointed to two causes. Each bump fed a single M9 strap, which had to spread the whole
+bump's current by itself, and over the SRAMs the M6 straps carried the macro's current up to 11 um to the
+nearest M7 strap of their net. So M8 and M9 now run close to their 2 um width limit, with the 1 um spacing
+that wide straps need, and their offset puts four straps of each net under every pad. M7 comes twice as
+often, which costs 10% of its tracks.
 
 The bump array is centred on the die. Columns are 25 um apart and alternate VDD and VSS, so each rail's
 bumps are 50 um apart in x, and rows are 50 um apart. Only bumps whose 20 um square pad lies wholly on the
@@ -768,7 +803,7 @@ Targets
      - SLVT script
    * - Static IR drop
      - 2.4% at workload power
-     - straps from the early analysis
+     - straps from the first routed layout's drop map
      - sign-off IR check
    * - Scan chains
      - longest at most 2% over shortest

@@ -25,6 +25,12 @@ proc repair_cells {} {
 set setup_margin 5
 set hold_margin 10
 
+# Slew and capacitance margins of repair_design in percent. Pass 4's extracted
+# wires left 264 pins over the 320 ps slew limit at the slow corner, the worst
+# at twice the limit, on nets that the estimates had passed.
+set slew_margin 20
+set cap_margin 10
+
 # Global-route capacity left for detailed routing's spacing and vias
 set routing_adjustment 0.25
 

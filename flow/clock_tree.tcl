@@ -246,13 +246,14 @@ proc buffer_clock_pin {master_name} {
     -buffer_name clkbuf_pin -net_name clk_pin
 }
 
-# Trunk from the pin to the first wide branch: double width and spacing
+# Trunk from the pin to the first wide branch: triple width and double spacing.
+# The deck forbids M6 and M7 wires at an even multiple of the minimum width.
 proc assign_trunk_rule {} {
   set widths {}
   set spacings {}
   foreach layer_name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     set layer [$::tech findLayer $layer_name]
-    lappend widths $layer_name [expr {2.0 * [$layer getWidth] / $::dbu}]
+    lappend widths $layer_name [expr {3.0 * [$layer getWidth] / $::dbu}]
     lappend spacings $layer_name [expr {2.0 * [$layer getSpacing] / $::dbu}]
   }
   create_ndr -name clock_trunk -width $widths -spacing $spacings

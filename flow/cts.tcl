@@ -53,7 +53,7 @@ write_db $build/5_1_cts_tree.odb
 # Repair: SLVT is allowed from here, for the resizer's swaps
 unset_dont_use *_ASAP7_75t_SL
 repair_cells
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
 detailed_placement

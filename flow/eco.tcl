@@ -27,7 +27,7 @@ stage_report $build/reports/5_4_eco_before.txt
 
 # Repair, then legalize. Only the resized and new cells move; their
 # neighbours may shift a little.
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 detailed_placement

@@ -83,15 +83,19 @@ if {$band_bottom - $park_height < 9.0} {
     $core_height [expr {$band_bottom - $park_height}]]
 }
 
+# Each column's two staging macros stand 2.16 um apart. Abutted, the wire to
+# the lower macro's top pin touched the upper macro's obstruction on M4.
+set staging_gap 2.16
+
 set arrangement [list \
   $queue0   0.0                                                    [expr {$top - 21.6}]       MY \
   $queue1   0.0                                                    [expr {$band_bottom + 38.0}] MY \
   $context0 [expr {$response_centre - $response_channel / 2 - $context_width}] $band_bottom MY \
   $context1 [expr {$response_centre + $response_channel / 2}]     $band_bottom             R0 \
   $stage0   [expr {$core_width - 2 * $staging_width - $packer_channel}] [expr {$top - 42.0}] MY \
-  $stage1   [expr {$core_width - 2 * $staging_width - $packer_channel}] $band_bottom     MY \
+  $stage1   [expr {$core_width - 2 * $staging_width - $packer_channel}] [expr {$band_bottom - $staging_gap}] MY \
   $stage2   [expr {$core_width - $staging_width}]                  [expr {$top - 42.0}]     R0 \
-  $stage3   [expr {$core_width - $staging_width}]                  $band_bottom             R0 \
+  $stage3   [expr {$core_width - $staging_width}]                  [expr {$band_bottom - $staging_gap}] R0 \
   $park0    [expr {$parking_centre - $parking_channel / 2 - $park_width}] 0.0          MY \
   $park1    [expr {$parking_centre + $parking_channel / 2}]       0.0                      R0]
 
@@ -138,6 +142,19 @@ foreach box $macro_boxes {
   foreach {from to} [list $nearest_left $left $right $nearest_right] {
     if {$to - $from > 1e-3 && $to - $from < $macro_spacing} {
       create_blockage -region [list $from $bottom $to $top_edge]
+    }
+  }
+}
+
+# The same below a macro that stands over another one
+foreach box $macro_boxes {
+  lassign $box left bottom right top_edge
+  foreach other $macro_boxes {
+    lassign $other other_left other_bottom other_right other_top
+    if {$other_right <= $left || $other_left >= $right} continue
+    set gap [expr {$bottom - $other_top}]
+    if {$gap > 1e-3 && $gap < $macro_spacing} {
+      create_blockage -region [list [expr {max($left, $other_left)}] $other_top [expr {min($right, $other_right)}] $bottom]
     }
   }
 }

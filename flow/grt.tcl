@@ -22,7 +22,7 @@ report_clock_arrivals $build/reports/5_2_grt_tree_before.txt
 # incremental reroute after this repair had not ended after 30 minutes, and
 # pass 2's left the clock's arrivals spread by 325 ps.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
 detailed_placement

@@ -14,7 +14,7 @@ set_dont_use $dont_use_cells
 timing_setup
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 
-# The trunk rule keeps its double width on M6 and M7 only (see route.tcl); the
+# The trunk rule keeps its triple width on M6 and M7 only (see route.tcl); the
 # global route reserves the same widths that detailed routing will draw
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 if {$trunk_rule ne "NULL"} {

@@ -23,9 +23,16 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+
+# Pass 4's drop map (VSS 3.66%) had two causes. Each bump fed one 1.6 um M9
+# strap, which alone spread its current, and under an SRAM the M6 straps ran
+# up to 11 um to the nearest M7 strap of their net. So M7 straps come every
+# 10.8 um for each net, and M8 and M9 are 1.5 um wide every 5 um, near their
+# 2 um width limit with the 1 um spacing that wide straps need. The M9 offset
+# puts four straps of each net under every 20 um pad (see the bumps below).
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 0.443
+add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 0.443
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -110,7 +117,7 @@ foreach x $columns {
         [expr {round($strap_right * $dbu)}] [expr {round($top * $dbu)}]
       $pin setPlacementStatus FIRM
       set centre [expr {($strap_left + $strap_right) / 2}]
-      foreach offset {-8.0 0.0 8.0} {
+      foreach offset {-8.0 -4.0 0.0 4.0 8.0} {
         dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $centre [expr {$y + $offset}]]
       }
     }

@@ -8,7 +8,7 @@ read_db $build/5_2_grt.odb
 read_guides $build/5_2_route.guide
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# The trunk rule keeps its double width on M6 and M7 only. Wider wires on M5 and
+# The trunk rule keeps its triple width on M6 and M7 only. Wider wires on M5 and
 # below make non-rectangular shapes at their vias, which ASAP7's Rect Only rule
 # forbids, and the router could not clear them (30 markers on the trunk).
 set block [ord::get_db_block]
