@@ -216,3 +216,10 @@ The rest of that partial run: drc passes (the deck finds nothing in the ECO's GD
 2 markers; clocks: clock-pin slew now passes, but 113 of 1,581 port registers at FF (worst 56.5 ps,
 ``responses.arrive_data[329]_reg``), 97 at TT and 16 at SS lie beyond 47.15 ps of the mean arrival, in
 func, capture and mbist. Excerpts are in ``excerpts/pass4_eco_signoff.txt``.
+
+The full run on the ECO's layout (``signoff run signoff/hjp.toml --record --out build/signoff/pass4eco -j 3``
+at commit 0f515f9, 110 minutes; excerpts in ``excerpts/pass4_eco_full_signoff.txt``) gave the same open
+items with the same figures: 23 checks pass (drc among them), and slack, electrical, clocks, ir and routing
+stay open. ``record`` failed only because ``signoff/pending`` still held its row; the run wrote
+``runs/signoff.csv`` (15 figures: setup -0.669 ns on the scan crossing, hold -0.0075 ns, 85.95 mW,
+602,003 um of wire), which is committed as the tool wrote it.
