@@ -8,11 +8,16 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set failures {}
 
-# A pattern in the SDC that matches nothing is an error, not a warning
+# A pattern in the SDC that matches nothing is an error, not a warning. A
+# lookup with -quiet asks whether an object exists yet (the scan lockup latch
+# before stitching), so it passes through.
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename ::$command ::ci_$command
   proc ::$command {args} [string map [list COMMAND $command] {
     set options [lrange $args 0 end-1]
+    if {"-quiet" in $options} {
+      return [ci_COMMAND {*}$args]
+    }
     foreach pattern [lindex $args end] {
       if {![llength [ci_COMMAND {*}$options $pattern]]} {
         error "COMMAND $pattern matches nothing"
