@@ -433,6 +433,11 @@ Crossings
        that sees done therefore also sees the final fail bits.
    * - ``trst_n``
      - Asynchronous reset of the TAP flops, as IEEE 1149.1 requires.
+   * - Scan chain 0 into and out of ``reg_clk``
+     - The stitcher puts the smallest domain first, so chain 0 enters ``reg_clk`` from ``scan_in[0]`` and
+       leaves it through ``scan_lockup_0``. Outside shift ``scan_en`` holds every SI pin unselected, so
+       func, capture and mbist bound these two paths like the others. Shift times them at its single
+       10 ns period, with hold.
 
 Every crossing path is bounded to one core period (943 ps) by ``set_max_delay -ignore_clock_latency`` and has
 no hold check. A held value arrives within that bound, while the level that qualifies it takes at least two

@@ -35,6 +35,10 @@ scripts outside the repository; the commands are those of the make targets.
    * - ``make reset-x-final``
      - the D pin of ``arbiter.used[0]_reg`` fed from its own output, so that no reset clears it
      - ``UNKNOWN req_valid = x at 27.000 ns`` then ``RESET X FAIL: 20494 of 124414 samples``
+   * - ``flow/ci_checks.tcl`` (CI, each mode's SDC on the placed database), after it let ``-quiet``
+       lookups pass
+     - ``req_ready`` misspelt in the budgets of a copy of the constraints
+     - ``FAIL func: Error: hjp_func.sdc, 22 get_ports req_readyy matches nothing``
    * - ``make check-bumps``
      - one feed point of the grid's bump file moved by 10 nm
      - ``check-bumps FAIL: signoff/hjp.bumps.toml differs from the grid's bumps``

@@ -144,3 +144,28 @@ pass 4, whose figures are from extracted parasitics of the routed layout.
      - 67,961
      - 
      - `first_full_pass.rst`
+   * - Full sign-off run with ``--record`` on pass 4's ECO layout
+     - 13a03ef RTL, commit 0f515f9
+     - full sign-off run (``build/signoff/pass4eco``): 23 checks pass, slack, electrical, clocks, ir and
+       routing open, record failed on its stale pending row
+     - -669.3 (scan crossing); -86.5 functional
+     - -5.7 (211 endpoints)
+     - -7.5
+     - 0
+     - 2 router markers; the deck passes
+     - 67,961
+     - 9,305
+     - `first_full_pass.rst`
+   * - Pass 5: staging gap, trunk at triple width, scan crossings bounded, denser M7 to M9 straps, slew
+       margin; final layout after the ECO
+     - 13a03ef RTL, flow of 1d164a7
+     - GDS; full sign-off run with ``--record`` (``build/signoff/hjp``): 23 checks pass, clocks, ir and
+       routing pass every item (their stale pending rows then removed), slack and electrical open
+     - -147.8 (sign-off, func SS; -125.7 before the ECO)
+     - -1.9 (50 endpoints; -14.0 before the ECO)
+     - -13.6 (sign-off, FF)
+     - 0
+     - none: no router marker, the deck passes
+     - 67,747
+     - 9,280
+     - `first_full_pass.rst`

@@ -6,20 +6,18 @@ memory, reads the bucket's 64-byte lines through the NIC's RDMA engine with up t
 compares the key with the four slots of every line, follows the chain and streams (probe row ID, build
 row ID) pairs to the DMA writer. It is one flat ASAP7 block on a 943 ps core clock with ten SRAM macros.
 
-![Routed layout of pass 4, GDS](runs/layout_gds.png)
+![Routed layout of pass 5, GDS](runs/layout_gds.png)
 
 The RTL is frozen (below), passes its self-checking testbench, mutants and coverage, and the flow carries it
-from RTL to GDS. It is **not signed off**. Pass 4 (`runs/first_full_pass.rst`) is the first routed layout
-of the frozen RTL, and the first that the full `signoff run signoff/hjp.toml` has judged, on its routed
-database before the ECO: lock, design, size, structure, placement, equiv, lvs, crossings, grid, bench,
-power, coverage, parasitics, corners, macros, gatesim, rtl, mutants, constrained, exceptions, sdc and
-goals pass; slack, electrical, clocks, ir, routing, drc and record fail, with their figures in the table
-below and in `signoff/pending`. The scripted ECO then halved the setup miss (-170.2 ps to -86.5 ps) and
-took hold from -23.4 ps to -7.5 ps, by a partial run on its layout (slack, electrical, clocks and routing
-still fail there; drc, parasitics and corners pass). Of the own checks, SLVT share, chains,
-scan shift, MBIST through the TAP and the four-state reset pass on the routed netlist; clock skew fails
-(108.1 ps against 80). The picture is the GDS of the ECO's layout, every layer in KLayout's default
-colours (`make gds-picture`).
+from RTL to GDS. It is **not signed off**. Pass 5 (`runs/first_full_pass.rst`) is the current layout: the
+full `signoff run signoff/hjp.toml --record` on it passes lock, design, size, structure, placement, grid,
+bench, equiv, coverage, lvs, crossings, parasitics, corners, power, macros, gatesim, rtl, mutants,
+constrained, exceptions, sdc, goals and drc, and every item of clocks, ir and routing. Two checks stay open:
+slack (setup -147.8 ps at 50 endpoints, hold -13.6 ps at 6) and electrical (49 slew pins at the slow
+corner, one capacitance pin). Of the own checks, SLVT share, utilization, chains, scan shift, MBIST through
+the TAP and the four-state reset pass on the routed netlist; clock skew misses by 1.1 ps at the slow corner
+(81.1 ps against 80). The picture is pass 5's GDS, every layer in KLayout's default colours
+(`make gds-picture`).
 
 ## RTL freeze
 
@@ -30,65 +28,57 @@ change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Each row names the run that gave its figure; the RTL is that of commit 13a03ef in every row.
+Each row names the run that gave its figure; the RTL is that of commit 13a03ef in every row. "Pass 5" is
+the full `signoff run signoff/hjp.toml --record --out build/signoff/hjp -j 8` on the final layout of the
+flow of commit 1d164a7 (`runs/first_full_pass.rst`, `runs/excerpts/pass5_signoff.txt`), and "own checks"
+the project's scripts on the same layout.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Sustained probe rate (`bench_lines_per_cycle`) | at least 0.8 lines per cycle | 0.824 | sign-off bench, `test=workload` (`signoff run --only lock,design,bench,coverage,mutants`, commit faedf06; the same in the full run on pass 4) |
-| Response pin to hop request pin (`bench_hop_cycles`) | at most 6 cycles | 4 | sign-off bench, `test=latency` (same run) |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30 (one more proved equivalent), 19 of 20 | sign-off mutants (same run) |
-| Line and branch coverage | 90% each | 99.78% of lines (909 of 911), 99.56% of branches (449 of 451) | sign-off coverage (same run) |
-| Placed setup slack, func, slow corner, ideal clocks | within 5% of 943 ps (-47 ps) | -40.2 ps, TNS -732 ps | placement, `runs/first_full_pass.rst` |
-| Setup and hold in every mode, SS, TT and FF, with OCV | no negative slack | after the ECO: setup -86.5 ps (functional, SS, 209 endpoints, -4.73 ns in all) and -669.3 ps on a scan input crossing from `clk` to `reg_clk`; hold -7.5 ps at FF (32 endpoints). Before the ECO: -170.2 ps and -23.4 ps | ECO's layout: `signoff run --only slack,electrical,clocks,routing,drc,parasitics,corners` (`build/signoff/hjp`, flow of e19dd76); before: the full run (`build/signoff/pass4raw`, flow of a25e2cf); `runs/first_full_pass.rst` |
-| Insertion delay from the corner pin, every `clk` sink, each corner | at most 350 ps | 324.4 ps slow, 252.7 ps fast after the ECO (312.7 and 244.9 before) | own clock check on each layout |
-| Clock skew over every `clk` sink, each corner | at most 80 ps | 108.1 ps slow, 97.1 ps fast after the ECO; 97.6 and 89.0 before (missed) | same |
-| Clock-pin slew, port registers near the mean arrival | sign-off's clocks check | after the ECO: slew passes; 113 of 1,581 port registers beyond 47.15 ps at FF (worst 56.5 ps), 97 at TT, 16 at SS. Before: 4 pins at 94.5 ps against 60 (TT), 84 port registers at FF | pass 4, full sign-off run on its routed layout without the ECO (`build/signoff/pass4raw`, flow of commit a25e2cf), `runs/first_full_pass.rst` |
-| Longest scan chain over the shortest | at most 2% | 0.16% (616 and 615 flops, 16 chains, one lockup latch) | `make check-chains` on each layout |
-| Scan shift through every chain | passes | passes, 315,921 checks, on the routed netlist before and after the ECO | `make scan-shift-final` on each layout |
-| Four-state reset simulation | no control output unknown | passes on the RTL and on the routed netlist before and after the ECO (124,414 samples) | `make reset-x`, `make reset-x-final` on each layout |
-| MBIST through the TAP on every macro | within 50,000 core cycles on the routed netlist | passes in 19,894 cycles, before and after the ECO | `make mbist-tap-final` on each layout |
-| Gate-level bench on the final netlist | passes | passes (24 runs) | pass 4, full sign-off run on its routed layout without the ECO (`build/signoff/pass4raw`, flow of commit a25e2cf), `runs/first_full_pass.rst` |
-| SLVT share of cells | at most 25% | 2.34% (1,479 of 63,217 logic cells) after the ECO; 2.24% before | `make check-slvt` on each layout |
+| Sustained probe rate (`bench_lines_per_cycle`) | at least 0.8 lines per cycle | 0.824 | pass 5, sign-off bench `test=workload` |
+| Response pin to hop request pin (`bench_hop_cycles`) | at most 6 cycles | 4 | pass 5, `test=latency` |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30 (one more proved equivalent), 19 of 20 | pass 5 |
+| Line and branch coverage | 90% each | 99.78% of lines (909 of 911), 99.56% of branches (449 of 451) | pass 5 |
+| Gate-level bench on the final netlist | passes | passes (24 runs) | pass 5 |
+| Placed setup slack, func, slow corner, ideal clocks | within 5% of 943 ps (-47 ps) | -54.6 ps (missed; pass 4: -40.2 ps), met after the tree's repair (+5.3 ps) | pass 5, `4_place` and `5_1_cts` reports |
+| Setup and hold in every mode, SS, TT and FF, with OCV | no negative slack | setup -147.8 ps at SS in func, capture and mbist (50 endpoints, -1.89 ns in all; TT and FF pass); hold -13.6 ps at FF (6 endpoints); shift passes setup | pass 5 |
+| Slew, capacitance | Liberty's limits | 49 pins over 320 ps at SS (worst 579 ps), 9 at TT, 7 at FF; 1 pin at 29.86 fF against 23.04 | pass 5 |
+| Clock-pin slew, port registers near the mean arrival | sign-off's clocks check | passes: clock-pin slew 53.8 ps at TT (limit 60); port registers within 35.9 ps of the mean at SS, 31.5 ps at FF (limit 47.15) | pass 5; `signoff run --only clocks,ir,routing,record --out build/signoff/confirm` |
+| Insertion delay from the corner pin, every `clk` sink, each corner | at most 350 ps | 296.1 ps slow, 222.8 ps fast | own clock check, pass 5 |
+| Clock skew over every `clk` sink, each corner | at most 80 ps | 81.1 ps slow (missed by 1.1 ps), 68.2 ps fast | same |
+| Longest scan chain over the shortest | at most 2% | 0.16% (616 and 615 flops, 16 chains, one lockup latch) | `make check-chains`, pass 5 |
+| Scan shift through every chain | passes | passes, 315,921 checks | `make scan-shift-final`, pass 5 |
+| Four-state reset simulation | no control output unknown | passes on the RTL and on the routed netlist (124,414 samples) | `make reset-x`, `make reset-x-final`, pass 5 |
+| MBIST through the TAP on every macro | within 50,000 core cycles on the routed netlist | passes in 19,894 cycles | `make mbist-tap-final`, pass 5 |
+| SLVT share of cells | at most 25% | 2.25% (1,417 of 62,992 logic cells) | `make check-slvt`, pass 5 |
 | Starting utilization | 54% | 54.0% | floorplan |
 | Outline | about 1.4:1, long edges north and south | core 208.386 x 149.040 um, die 212.706 x 153.360 um, fixed at RTL freeze | floorplan |
-| Placed instances | about 50,000 (estimate) | 67,890 after the tree, repair and global route (pass 4), of which 2,741 hold buffers; 9,297 um2 of cells by sign-off's count | `runs/first_full_pass.rst` |
-| Global-route overflow | none | none (27.2% of resources) | pass 4 |
-| Routing and DRC | no marker | 2 router markers (M4 spacing at the stacked staging SRAMs) before and after the ECO; the deck: 6 findings before the ECO (M6.W.3, M7.W.3 on the clock trunk), none after | the full run before the ECO (`build/signoff/pass4raw`) and the partial run after it (`build/signoff/hjp`) |
-| Workload power | | 85.92 mW | same run |
-| Static IR drop at workload power | at most 2.4% | VDD 2.27%; VSS 3.66% (missed, at the west-edge queue SRAMs) | same run |
+| Placed instances | about 50,000 (estimate) | 67,747 in the final database before fill, of which 2,660 hold buffers; 62,992 placed cells and 9,280 um2 by sign-off's count, 60.8% utilization | pass 5 |
+| Global-route overflow | none | none (27.3% of resources) | pass 5 |
+| Routing and DRC | no marker | no router marker, open or short; the deck passes | pass 5 |
+| Workload power | | 84.97 mW (53.88 mW of it in the SRAMs, by sign-off's count) | pass 5 |
+| Static IR drop at workload power | at most 2.4% | VDD 1.38% (9.66 mV), VSS 1.76% (12.3 mV) | pass 5 |
 
 ## Open items and known weaknesses
 
-Each has a row in `signoff/pending`; the figures are pass 4's (`runs/first_full_pass.rst`).
+Each has a row in `signoff/pending`; the figures are pass 5's.
 
-- **Setup and hold.** The routed layout misses setup by up to 170.2 ps at SS (712 functional endpoints)
-  and hold by up to 23.4 ps at FF. The scripted ECO (`make eco`) repairs against the extracted
-  parasitics (+0.6 ps setup, +5.1 ps hold against the old routes), then routes the design again; with the
-  new routes the misses are -86.5 ps (209 endpoints) and -7.5 ps (32, mostly `rsp_data` inputs). A repair
-  that keeps the untouched routes is what would hold its gains.
-- **Scan crossings timed at speed.** Where a chain passes between `clk` and `reg_clk` (`scan_in[0]` into
-  the register bridge, and the lockup latch out of it), func and capture time the scan input at the two
-  clocks' closest edges, though `scan_en` is 0 there and the scan input unselected: -665.9 ps and
-  -221.6 ps. The SDC needs a written exception for these two crossings (a bounded delay with hold
-  removed, as for the other crossings); not yet made.
-- **Clock tree.** Skew 97.6 ps slow and 89.0 ps fast against 80 before the ECO, 108.1 and 97.1 after its
-  reroute; clock-pin slew at 4 pins 94.5 ps against 60 at TT before the ECO (none after); port registers
-  beyond 47.15 ps of the mean arrival, 113 at FF after the ECO (84 before). Insertion (324.4 ps) passes.
-- **Clock trunk width.** The trunk's non-default rule draws M6 and M7 at exactly twice the minimum width,
-  which the deck forbids (M6.W.3, M7.W.3, 6 findings on the layout before the ECO; the ECO's rerouted
-  layout happens to pass). A width of three times the minimum, or the default width with double spacing,
-  is the fix; not yet made.
-- **Stacked staging SRAMs.** Each column's two staging macros touch (y = 109.2 um), and the wire to the
-  lower macro's `memory_rdata[0]` breaks M4 spacing to the upper one: 2 router markers that 20
-  iterations did not clear. The floorplan needs a gap between them; not yet made.
-- **IR drop on VSS.** 3.66% against 2.4% at the west-edge queue SRAMs, 44 um from the nearest column of
-  VSS bumps; VDD 2.27% passes. The straps and the macro grid there are to be sized from this map.
-- **Slew after routing.** 264 pins over 320 ps at SS before the ECO, and 203 after it (its
-  `repair_design` saw the old routes), with one pin 0.5 fF over its capacitance limit.
-- **ECO reroute.** The ECO's incremental reroute of the 854 nets that its repair touched failed on the
-  router's connectivity check (11,812 nets whose guides missed a pin), so the ECO clears every signal
-  wire and routes the design again: about an hour of detailed route at 12 threads.
-- **Record.** `runs/signoff.csv` is not yet written: no full run on the final layout with `--record`.
+- **Setup and hold.** The final layout misses setup by up to 147.8 ps at SS (50 functional endpoints,
+  -1.89 ns in all) and hold by up to 13.6 ps at FF (6 endpoints, the worst an SRAM write-data input). The worst path,
+  `context_digits` to `contexts.read_epoch`, runs through `wire24883`, an `HB1xp67` delay cell that
+  `repair_design` placed as a repeater on a 29.9 fF wire (183 ps, and 239 ps in the gate after it).
+- **HB delay cells as repeaters.** The flow frees the HB delay cells for hold repair, and `repair_design`
+  then takes `HB1xp67` as its smallest buffer: 40 `wire*` repeaters and 11 `load_slew*` buffers in the final
+  database. They give the worst setup path and the one capacitance miss. The fix is to free them only
+  around `repair_timing -hold`; it needs a flow run from the tree, not yet made.
+- **Slew after routing.** 49 pins over 320 ps at SS (203 in pass 4), with the 20% slew margin now in
+  `repair_design`; part of them lie behind the HB repeaters.
+- **ECO reroute.** The ECO's incremental reroute failed in pass 4 on the router's connectivity check
+  (11,812 nets whose guides missed a pin), so the ECO clears every signal wire and routes the design again
+  (66 minutes of detailed route at 12 threads). In pass 5 that cut the setup TNS from -14.0 ns to -1.9 ns,
+  but the new routes made the worst path 22 ps worse than before the ECO (-125.7 ps).
+- **Clock skew.** 81.1 ps at the slow corner against the 80 ps target, from `contexts.entry_value` (214.9 ps)
+  to `refetch.group_epoch` (296.1 ps); 68.2 ps at the fast corner passes.
 - **Mutant survivors** (sign-off's draw on the final bench): a per-context skip bit of one context, the
   SRAM pattern check's reset value (cleared when a run starts, so unseen at the ports), a chip enable stuck
   at 1 (extra reads never used) and one arm of the parking room count (a parked line waits longer).
