@@ -326,8 +326,10 @@ Every other check passes as before: lock, design, size, structure, placement, gr
 lvs, crossings, parasitics, corners, power, macros, gatesim, rtl, mutants, constrained, exceptions, sdc
 and goals, 23 in all. The run's verdict was SIGNOFF FAIL only because ``signoff/pending`` still held the
 rows of ir, routing and clocks, which the tool reports as rows with nothing under them; those rows are
-gone, and ``signoff run --only clocks,ir,routing,record --out build/signoff/confirm`` judged the same layout
-with the new list (below). The trunk's rule now draws 0.096 um on M6 and M7 (the DEF's ``clock_trunk``
+gone. ``signoff run --only clocks,ir,routing,record --out build/signoff/confirm -j 3`` then judged the same
+layout with the new list: routing (5 of 5 items) and ir (2 of 2) pass; clocks was still in its timing runs
+when these records were written, so its verdict with the new list is not recorded here (every clocks item
+passed in the full run). The trunk's rule now draws 0.096 um on M6 and M7 (the DEF's ``clock_trunk``
 rule), three times the minimum width.
 
 Own checks on the final layout (``make own-checks``, ``make scan-shift-final mbist-tap-final

@@ -43,7 +43,7 @@ the project's scripts on the same layout.
 | Placed setup slack, func, slow corner, ideal clocks | within 5% of 943 ps (-47 ps) | -54.6 ps (missed; pass 4: -40.2 ps), met after the tree's repair (+5.3 ps) | pass 5, `4_place` and `5_1_cts` reports |
 | Setup and hold in every mode, SS, TT and FF, with OCV | no negative slack | setup -147.8 ps at SS in func, capture and mbist (50 endpoints, -1.89 ns in all; TT and FF pass); hold -13.6 ps at FF (6 endpoints); shift passes setup | pass 5 |
 | Slew, capacitance | Liberty's limits | 49 pins over 320 ps at SS (worst 579 ps), 9 at TT, 7 at FF; 1 pin at 29.86 fF against 23.04 | pass 5 |
-| Clock-pin slew, port registers near the mean arrival | sign-off's clocks check | passes: clock-pin slew 53.8 ps at TT (limit 60); port registers within 35.9 ps of the mean at SS, 31.5 ps at FF (limit 47.15) | pass 5; `signoff run --only clocks,ir,routing,record --out build/signoff/confirm` |
+| Clock-pin slew, port registers near the mean arrival | sign-off's clocks check | passes: clock-pin slew 53.8 ps at TT (limit 60); port registers within 35.9 ps of the mean at SS, 31.5 ps at FF (limit 47.15) | pass 5 |
 | Insertion delay from the corner pin, every `clk` sink, each corner | at most 350 ps | 296.1 ps slow, 222.8 ps fast | own clock check, pass 5 |
 | Clock skew over every `clk` sink, each corner | at most 80 ps | 81.1 ps slow (missed by 1.1 ps), 68.2 ps fast | same |
 | Longest scan chain over the shortest | at most 2% | 0.16% (616 and 615 flops, 16 chains, one lockup latch) | `make check-chains`, pass 5 |
