@@ -3,7 +3,7 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 placed instances; the ceiling is twice that
+# About 50,000 placed instances were estimated; the ceiling is twice that
 cells = 100000
 
 [limits]
@@ -118,3 +118,9 @@ min = 0.8
 [[goal]]
 figure = "bench_hop_cycles"
 max = 6
+
+# Outline fixed at RTL freeze: die 212.706 x 153.360 um, core 208.386 x 149.040 um
+# at 54% starting utilization, 1.4:1 with long edges north and south
+[[goal]]
+figure = "die_area_um2"
+max = 32621
