@@ -245,6 +245,7 @@ clean-flow:
 -include model/model.mk
 -include flow/checks.mk
 -include flow/gls.mk
+-include flow/handoff.mk
 
 # Picture of the GDS, every layer
 GDS_PNG ?= runs/layout_gds.png

@@ -5,7 +5,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci-logs
 logs=build/ci-logs
-checks="${SIGNOFF_CI_CHECKS:-lock,design,bench,mutants}"
+checks="${SIGNOFF_CI_CHECKS:-lock,design,bench,mutants,coverage}"
 passed=0
 failed=0
 failures=""

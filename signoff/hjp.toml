@@ -2,14 +2,15 @@ include = ["signoff/hjp.limits.toml", "signoff/hjp.bumps.toml", "signoff/hjp.cro
 design = "design.json"
 patience = 4
 
-# The layout judged; -D odb=PATH reads an earlier stage's database while the
-# layout is under way
+# The netlist and layout judged; -D odb=PATH reads an earlier stage's database while the
+# layout is under way, and -D synth=PATH another build's netlist
 [vars]
+synth = "build/hjp/1_synth.v"
 odb = "build/hjp/6_final.odb"
 gds = "build/hjp/6_final.gds"
 
 [files]
-synth = "build/hjp/1_synth.v"
+synth = "$synth"
 odb = "$odb"
 gds = "$gds"
 
