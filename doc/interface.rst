@@ -441,7 +441,9 @@ changes gets a head line from any mix of old and new values.
 TAP and MBIST
 -------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture value 0b0001).
+The TAP uses the IEEE 1149.1 state machine and instruction protocol with a 4-bit instruction register
+(capture value 0b0001). It has no boundary-scan register, because the block's pins are not chip pins, so
+EXTEST and SAMPLE/PRELOAD are not implemented and every code other than those below selects BYPASS.
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +453,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture value 0b0
      - Data register
    * - IDCODE
      - 0b0001 (after reset)
-     - 32 bits, 0x04A50001: version 0, part number 0x4A50, manufacturer field 0 (assigned at chip level)
+     - 32 bits, 0x04A50001: version 0, part number 0x4A50, manufacturer field 0. The value is a constant in ``hjp_tap``, so a chip that needs its own JEDEC code changes it there
    * - MBIST_CTRL
      - 0b0010
      - 1 bit: [0] start, loaded at Update-DR
@@ -463,7 +465,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture value 0b0
      - 0b1111 and every other code
      - 1 bit
 
-``tdo`` changes on the falling edge of ``tck`` and is low outside Shift-IR and Shift-DR. The shift
+``tdo`` changes on the falling edge of ``tck`` and is driven low outside Shift-IR and Shift-DR. It has no output enable. The shift
 registers shift least significant bit first.
 
 A rising edge of the synchronized MBIST_CTRL.start starts a run only if CTRL.enable is clear and

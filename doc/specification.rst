@@ -50,7 +50,9 @@ Units
      - Staging FIFO of beats with a flop bypass and read-ahead
      - 4 x fakeram_256x64
    * - ``hjp_regs``, ``hjp_reg_bridge``
-     - Registers and counters in the core domain, four-phase bridge from ``reg_clk``
+     - Registers and counters in the core domain, four-phase bridge from ``reg_clk``. A counter is three
+       16-bit segments, and each carry reaches the next segment a cycle later. The low-word read and the
+       high-word shadow add the pending carries back, so every read returns the exact count
      -
    * - ``hjp_tap``, ``hjp_mbist``
      - IEEE 1149.1 TAP, March C- sequencer
@@ -58,8 +60,10 @@ Units
    * - ``hjp_sram_128x64``, ``hjp_sram_256x128``, ``hjp_sram_64x256``, ``hjp_sram_256x64``
      - Macro wrappers with the MBIST mux, a local compare and a sticky fail bit
      -
-   * - ``hjp_clock_gate``, ``hjp_sync``, ``hjp_reset_sync``
-     - ICG with test enable, two-stage synchronizer, reset synchronizer
+   * - ``hjp_sync``, ``hjp_reset_sync``
+     - Two-stage synchronizer, reset synchronizer. The clock gates are not an RTL module: synthesis
+       inserts ICGs with a test enable for register groups that share an enable, and the scan step ties
+       that enable to ``scan_en``
      -
 
 A tuple takes this path. Ingest hands it to a hash lane, which computes the head line address, takes a free
@@ -97,6 +101,13 @@ Everything that changes during the walk is kept in flops in ``hjp_alloc``: a fre
 refetch mark, the epoch bit and a 4-bit skip count, 8 bits per context and 4,096 flops in all. A dropped
 line must update its context in the cycle it arrives, and in that cycle the bank's single port is busy
 with the line's own read.
+
+The state of an arriving line's context is read through an AND-OR tree over the 512 contexts. The port
+registers also hold the tag decoded, its high and low octal digits together one-hot over 64 and its middle
+digit one-hot over 8, so that no select bit drives more than 48 gate inputs. ``STATUS.idle`` needs to know
+that every context is free. A flag per group of eight contexts is registered from the next state, so that
+the check is an AND of 64 flags and still follows the state exactly. The arriving line's bank is also
+registered as one flop per bank, and both the bank port and the lane's allocation start from it.
 
 Each bank serves, in order of priority, the read for an arriving line, the allocation write and the
 refetch read. At most one line arrives per cycle. With one lane, the lane writes whichever bank is not
@@ -429,8 +440,9 @@ Crossings
      - Two stages. A rising edge starts a run only after the synchronized start has been seen low since the
        last core reset.
    * - MBIST status, ``clk`` to ``tck``
-     - Two stages per bit. The fail bits settle before done rises and hold until the next run. A capture
-       that sees done therefore also sees the final fail bits.
+     - Busy, done and refused pass two stages each. The fail bits are not synchronized: they settle before
+       done rises and hold until the next run, and the TAP takes them on the synchronized rise of done, so
+       a capture that sees done also sees the final fail bits.
    * - ``trst_n``
      - Asynchronous reset of the TAP flops, as IEEE 1149.1 requires.
    * - Scan chain 0 into and out of ``reg_clk``
@@ -749,6 +761,18 @@ chain crosses from one domain to the other or joins two distant branches of the 
 shift cycle. Shift runs at 100 MHz, and hold across distant branches at the fast corner is the hardest
 test-mode closure.
 
+A link joins distant branches when its hold-check skew at the fast corner is over 6.4 ps. That skew is the
+capture flop's late clock arrival less the launch flop's early arrival, less the pessimism that both clock
+paths share up to their last common buffer or clock gate, read with placement parasitics right after the
+tree is built. The limit is the smallest clock-to-QN plus SI wire less SI hold of any link (21.2 ps), less
+the 8 ps hold uncertainty and 6.8 ps for the change of the skew from placement estimates to extraction,
+which is its 99th percentile on pass 5's routed layout. The distance between the flops is no guide: on
+pass 5's tree every link was shorter than 68 um, and the worst, 1.1 um long, had 35.7 ps of skew. The tree
+stage adds the latches (``flow/scan_lockup.tcl``) beside the launch flop on its clock net, so each holds its
+bit through the capture edge and passes it on half a cycle later. On pass 5's tree the rule picked 1,350 of
+9,838 links between flops. A synchronizer's first stage never feeds a latch, and its link is left to hold
+repair.
+
 ASAP7's scan flops have no asynchronous reset, and every scanned flop resets synchronously. These flops
 are not scanned:
 
@@ -757,7 +781,8 @@ are not scanned:
   port-open registers are scanned like other flops: ``test_mode`` bypasses their output, so they drive no
   logic in test, and no chain ends on a first stage of any synchronizer.
 
-The flow keeps this list in ``flow/design.tcl``; the trial netlist has 44 unscanned flops.
+The flow keeps this list in ``flow/design.tcl``. Pass 5's final netlist has 78 unscanned flops, 76 in the TAP
+(34 of them with an asynchronous reset) and the two first stages.
 
 In ``test_mode`` the reset pins reset the logic directly.
 
@@ -772,8 +797,8 @@ specification (TAP and MBIST).
 March C- makes 10 accesses per word. The macros hold 2 x 128 + 2 x 256 + 2 x 64 + 4 x 256 = 1,920 words,
 and a run is 19,200 accesses, one per cycle. The interface specification sets done within 20,000 cycles of
 the start. That leaves 800 cycles, about 13 for each of the 60 element changes (6 elements on 10 macros),
-for the refill of the broadcast and read pipeline and for the start synchronizer. The TAP start and the
-status read take about 45 ``tck`` cycles (1,900 core cycles). A complete test is then under 22,000 core
+for the refill of the broadcast and read pipeline and for the start synchronizer. The TAP start and one
+status read take 51 ``tck`` cycles (22 for the start and 29 for the read, 2,160 core cycles). A complete test is then under 22,000 core
 cycles, within the specification's limit of 50,000.
 
 Targets

@@ -173,9 +173,10 @@ module hjp
 
   // Responses
   logic                              window;
-  logic                              context_read;
+  logic [1:0]                        context_banks;
   logic [CTX_W-1:0]                  context_number;
-  logic [2:0][7:0]                   context_digits;
+  logic [63:0]                       context_outer;
+  logic [7:0]                        context_middle;
   logic                              retire;
   logic                              retire_epoch;
   logic                              response_idle;
@@ -410,7 +411,8 @@ module hjp
     .clk(clk),
     .reset(reset),
     .read_context(context_number),
-    .read_digits(context_digits),
+    .read_outer(context_outer),
+    .read_middle(context_middle),
     .read_waiting(read_waiting),
     .read_skip(read_skip),
     .read_epoch(read_epoch),
@@ -445,7 +447,7 @@ module hjp
   hjp_ctx_store context_store (
     .clk(clk),
     .reset(reset),
-    .response_read(context_read),
+    .response_banks(context_banks),
     .response_context(context_number),
     .bank_busy(bank_busy),
     .response_word(response_word),
@@ -557,9 +559,10 @@ module hjp
     .rsp_data(rsp_data[439:0]),
     .running(running),
     .window(window),
-    .context_read(context_read),
+    .context_banks(context_banks),
     .context_number(context_number),
-    .context_digits(context_digits),
+    .context_outer(context_outer),
+    .context_middle(context_middle),
     .context_word(response_word),
     .read_waiting(read_waiting),
     .read_skip(read_skip),

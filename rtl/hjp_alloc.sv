@@ -8,9 +8,11 @@ module hjp_alloc
   input  logic                       clk,
   input  logic                       reset,
 
-  // Response read, registered at the pipeline's second edge; the number also as one-hot octal digits
+  // Response read, registered at the pipeline's second edge; the number also decoded, the high and
+  // low octal digits together one-hot over 64 and the middle digit one-hot over 8
   input  logic [CTX_W-1:0]           read_context,
-  input  logic [2:0][7:0]            read_digits,
+  input  logic [63:0]                read_outer,
+  input  logic [7:0]                 read_middle,
   output logic                       read_waiting,
   output logic [HOP_W-1:0]           read_skip,
   output logic                       read_epoch,
@@ -63,6 +65,8 @@ module hjp_alloc
   logic [CONTEXTS-1:0]             epoch;
 
   logic [CONTEXTS-1:0]             free;
+  logic [CONTEXTS-1:0]             free_next;
+  logic [63:0]                     octet_free;
   logic [CONTEXTS-1:0]             waiting;
   logic [1:0]                      update_code;
   logic [1:0]                      pending_code;
@@ -83,7 +87,6 @@ module hjp_alloc
   logic [CONTEXTS-1:0]             held_tag;
   logic [CONTEXTS-1:0][HOP_W+1:0]  entry_value;
   logic [63:0][HOP_W+1:0]          octet_value;
-  logic [7:0][HOP_W+1:0]           group_value;
   logic [HOP_W+1:0]                read_value;
 
   // Reservations
@@ -148,9 +151,10 @@ module hjp_alloc
   for (genvar c = 0; c < CONTEXTS; c++) begin : entry
     localparam int BANK = c / BANK_SIZE;
 
-    logic update_hit;
-    logic allocate_hit;
-    logic refetch_hit;
+    logic       update_hit;
+    logic       allocate_hit;
+    logic       refetch_hit;
+    logic [1:0] state_next;
 
     assign update_hit = pending_high[c/64] & pending_middle[(c/8)%8] & pending_low[c%8];
     assign allocate_hit = allocate_high[BANK][c/64] & allocate_middle[BANK][(c/8)%8] & allocate_low[BANK][c%8];
@@ -158,13 +162,20 @@ module hjp_alloc
     assign held_tag[c] = held_high[BANK][(c/64)%4] & allocate_middle[BANK][(c/8)%8] & allocate_low[BANK][c%8];
     assign refetch_hit = refetch_high[c/64] & refetch_middle[(c/8)%8] & refetch_low[c%8];
 
+    always_comb begin
+      state_next = state[c];
+      if (update_hit) begin
+        state_next = pending_code;
+      end else if (allocate_hit | refetch_hit) begin
+        state_next = WAITING;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (reset) begin
         state[c] <= FREE;
-      end else if (update_hit) begin
-        state[c] <= pending_code;
-      end else if (allocate_hit | refetch_hit) begin
-        state[c] <= WAITING;
+      end else begin
+        state[c] <= state_next;
       end
     end
 
@@ -183,29 +194,28 @@ module hjp_alloc
     end
 
     assign free[c] = state[c] == FREE;
+    assign free_next[c] = update_hit ? (pending_code == FREE) : (free[c] & ~allocate_hit);
     assign waiting[c] = state[c] == WAITING;
     assign refetch_long[c] = (state[c] == REFETCH) & (skip[c] == '1);
     assign refetch_marks[c] = state[c] == REFETCH;
   end
 
-  // Response read, a tree of AND-OR selects by the three digits of the context number
+  // Response read, an AND-OR tree. Octet g = 8h + m of context 64h + 8m + l is selected by the outer
+  // bit 8h + l and the middle bit m. Each select bit then drives 48 gate inputs, where the low digit
+  // alone drove 384.
 
   always_comb begin
     octet_value = '0;
-    group_value = '0;
     read_value = '0;
+    for (int h = 0; h < 8; h++) begin
+      for (int m = 0; m < 8; m++) begin
+        for (int l = 0; l < 8; l++) begin
+          octet_value[8*h+m] = octet_value[8*h+m] | ({(HOP_W+2){read_outer[8*h+l]}} & entry_value[64*h+8*m+l]);
+        end
+      end
+    end
     for (int g = 0; g < 64; g++) begin
-      for (int k = 0; k < 8; k++) begin
-        octet_value[g] = octet_value[g] | ({(HOP_W+2){read_digits[0][k]}} & entry_value[8*g+k]);
-      end
-    end
-    for (int g = 0; g < 8; g++) begin
-      for (int k = 0; k < 8; k++) begin
-        group_value[g] = group_value[g] | ({(HOP_W+2){read_digits[1][k]}} & octet_value[8*g+k]);
-      end
-    end
-    for (int k = 0; k < 8; k++) begin
-      read_value = read_value | ({(HOP_W+2){read_digits[2][k]}} & group_value[k]);
+      read_value = read_value | ({(HOP_W+2){read_middle[g%8]}} & octet_value[g]);
     end
   end
 
@@ -316,7 +326,20 @@ module hjp_alloc
     end
   end
 
+  // Free octets, registered from the next state. all_free then ANDs 64 flags rather than 512 and
+  // still follows the state exactly. The refetch issue, which comes late from the arbiter, is left
+  // out, because it only ever reaches a context marked for refetch and never changes a free bit.
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 64; g++) begin
+      if (reset) begin
+        octet_free[g] <= 1'b1;
+      end else begin
+        octet_free[g] <= &free_next[8*g +: 8];
+      end
+    end
+  end
+
   assign context_epoch = epoch;
-  assign all_free = &free;
+  assign all_free = &octet_free;
 
 endmodule

@@ -7,8 +7,8 @@ module hjp_ctx_store
   input  logic                     clk,
   input  logic                     reset,
 
-  // Arriving line, addressed straight from the port register
-  input  logic                     response_read,
+  // Arriving line, addressed straight from the port register; its bank also as one flop per bank
+  input  logic [1:0]               response_banks,
   input  logic [CTX_W-1:0]         response_context,
   output logic [1:0]               bank_busy,
   output logic [95:0]              response_word,
@@ -39,7 +39,7 @@ module hjp_ctx_store
   for (genvar b = 0; b < 2; b++) begin : bank
     logic [CTX_W-2:0] read_address;
 
-    assign bank_busy[b] = response_read & (response_context[CTX_W-1] == 1'(b));
+    assign bank_busy[b] = response_banks[b];
     assign refetch_bank[b] = refetch_read & (refetch_context[CTX_W-1] == 1'(b));
     assign write[b] = write_valid[b] & ~bank_busy[b];
     assign read[b] = bank_busy[b] | (refetch_bank[b] & ~write_valid[b]);

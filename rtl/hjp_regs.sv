@@ -54,7 +54,11 @@ module hjp_regs
   logic                           stale_seen;
   logic [5:0]                     mask_ones;
   logic [COUNTERS-1:0][2:0]       increment;
-  logic [COUNTERS-1:0][47:0]      count;
+  logic [COUNTERS-1:0][15:0]      count_low;
+  logic [COUNTERS-1:0][15:0]      count_middle;
+  logic [COUNTERS-1:0][15:0]      count_high;
+  logic [COUNTERS-1:0]            carry_middle;
+  logic [COUNTERS-1:0]            carry_high;
   logic [COUNTERS-1:0][15:0]      shadow;
   logic [COUNTERS-1:0][31:0]      counter_word;
   logic [15:0]                    counter_offset;
@@ -142,22 +146,67 @@ module hjp_regs
     end
   end
 
-  // A counter write wins over an event in the same cycle
+  // A counter write wins over an event in the same cycle. Each counter is three 16-bit segments, and
+  // a segment's carry reaches the next one a cycle later, which keeps the adders short. The count is
+  // the segments plus the carries on their way. The low-word read and the shadow add those back, so
+  // every read returns the exact count.
 
   for (genvar i = 0; i < COUNTERS; i++) begin : counter
-    logic selected;
+    logic        selected;
+    logic        write_low;
+    logic        write_high;
+    logic [16:0] low_sum;
+    logic [16:0] middle_sum;
+    logic [15:0] high_word;
 
     assign selected = counter_hit & (counter_index == 4'(i));
+    assign write_low = write & selected & ~counter_high;
+    assign write_high = write & selected & counter_high;
+    assign low_sum = {1'b0, count_low[i]} + 17'(increment[i]);
+    assign middle_sum = {1'b0, count_middle[i]} + 17'(carry_middle[i]);
+    assign high_word = count_high[i] + 16'(carry_high[i]) + 16'(middle_sum[16]);
 
+    // Bits 15:0
     always_ff @(posedge clk) begin
       if (reset) begin
-        count[i] <= '0;
-      end else if (write & selected & ~counter_high) begin
-        count[i][31:0] <= acc_wdata;
-      end else if (write & selected & counter_high) begin
-        count[i][47:32] <= acc_wdata[15:0];
+        count_low[i] <= '0;
+        carry_middle[i] <= 1'b0;
+      end else if (write_low) begin
+        count_low[i] <= acc_wdata[15:0];
+        carry_middle[i] <= 1'b0;
+      end else if (write_high) begin
+        carry_middle[i] <= 1'b0;
       end else begin
-        count[i] <= count[i] + 48'(increment[i]);
+        count_low[i] <= low_sum[15:0];
+        carry_middle[i] <= low_sum[16];
+      end
+    end
+
+    // Bits 31:16
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        count_middle[i] <= '0;
+        carry_high[i] <= 1'b0;
+      end else if (write_low) begin
+        count_middle[i] <= acc_wdata[31:16];
+        carry_high[i] <= middle_sum[16];
+      end else if (write_high) begin
+        count_middle[i] <= middle_sum[15:0];
+        carry_high[i] <= 1'b0;
+      end else begin
+        count_middle[i] <= middle_sum[15:0];
+        carry_high[i] <= middle_sum[16];
+      end
+    end
+
+    // Bits 47:32
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        count_high[i] <= '0;
+      end else if (write_high) begin
+        count_high[i] <= acc_wdata[15:0];
+      end else begin
+        count_high[i] <= count_high[i] + 16'(carry_high[i]);
       end
     end
 
@@ -165,11 +214,11 @@ module hjp_regs
       if (reset) begin
         shadow[i] <= '0;
       end else if (read & selected & ~counter_high) begin
-        shadow[i] <= count[i][47:32];
+        shadow[i] <= high_word;
       end
     end
 
-    assign counter_word[i] = counter_high ? {16'd0, shadow[i]} : count[i][31:0];
+    assign counter_word[i] = counter_high ? {16'd0, shadow[i]} : {middle_sum[15:0], count_low[i]};
   end
 
   // Read data

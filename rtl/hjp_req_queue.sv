@@ -60,6 +60,7 @@ module hjp_req_queue
   logic [COUNT_W-1:0]    stored;
   logic [COUNT_W-1:0]    total;
   logic [COUNT_W-1:0]    total_next;
+  logic                  total_room;
   logic                  read_pending;
   logic [BANKS-1:0]      read_pending_bank;
   logic                  read_want;
@@ -183,6 +184,18 @@ module hjp_req_queue
   // Ring pointers and occupancy
   assign total_next = total + COUNT_W'(push) - COUNT_W'(pop);
 
+  // Room after this cycle, compared on the registered total with push and pop applied last,
+  // because pop comes late from the arbiter
+  always_comb begin
+    if (push & ~pop) begin
+      total_room = total < COUNT_W'(CAPACITY - 1);
+    end else if (pop & ~push) begin
+      total_room = (total != '0) & (total <= COUNT_W'(CAPACITY));
+    end else begin
+      total_room = total < COUNT_W'(CAPACITY);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
@@ -199,7 +212,7 @@ module hjp_req_queue
       total <= total_next;
       read_pending <= read_grant;
       read_pending_bank <= read_bank;
-      push_ready <= (total_next < COUNT_W'(CAPACITY)) & (buffer_count_next < 2'd2);
+      push_ready <= total_room & (buffer_count_next < 2'd2);
     end
   end
 

@@ -18,9 +18,10 @@ module hjp_rsp_pipe
   output logic                          window,
 
   // Context read at edge 2
-  output logic                          context_read,
+  output logic [1:0]                    context_banks,
   output logic [CTX_W-1:0]              context_number,
-  output logic [2:0][7:0]               context_digits,
+  output logic [63:0]                   context_outer,
+  output logic [7:0]                    context_middle,
   input  logic [95:0]                   context_word,
   input  logic                          read_waiting,
   input  logic [HOP_W-1:0]              read_skip,
@@ -163,14 +164,23 @@ module hjp_rsp_pipe
     end
   end
 
-  // The context number is also registered decoded, three octal digits one-hot, for the select over
-  // the 512 contexts' state
+  // Bank of the arriving line, one flop per bank, so that the bank port and the allocation that
+  // waits for it start from a register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      context_banks <= 2'b00;
+    end else begin
+      context_banks <= {rsp_valid & rsp_tag[CTX_W-1], rsp_valid & ~rsp_tag[CTX_W-1]};
+    end
+  end
+
+  // The context number is also registered decoded for the select over the 512 contexts' state: the
+  // high and low octal digits together one-hot over 64, the middle digit one-hot over 8
   always_ff @(posedge clk) begin
     arrive_tag <= rsp_tag;
     arrive_data <= rsp_data;
-    for (int d = 0; d < 3; d++) begin
-      context_digits[d] <= 8'd1 << rsp_tag[3*d +: 3];
-    end
+    context_outer <= 64'd1 << {rsp_tag[8:6], rsp_tag[2:0]};
+    context_middle <= 8'd1 << rsp_tag[5:3];
   end
 
   // Lines of requests issued before a core reset may still arrive after it
@@ -184,7 +194,6 @@ module hjp_rsp_pipe
     end
   end
 
-  assign context_read = arrive_valid;
   assign context_number = arrive_tag[CTX_W-1:0];
 
   // Edge 2. A second line for a context decided in this cycle or the one before would read its state

@@ -21,10 +21,22 @@ the TAP and the four-state reset pass on the routed netlist; clock skew misses b
 
 ## RTL freeze
 
-The RTL is frozen at commit 13a03ef (the deadlock fix and the shared SRAM port module); later commits change
-only the bench, documents, constraints and flow. The flow uses a fixed outline from then on: core
-208.386 x 149.040 um, die 212.706 x 153.360 um (2.16 um margin), set in `flow/design.tcl`. A later RTL
-change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 13a03ef (the deadlock fix and the shared SRAM port module). The flow uses a
+fixed outline from then on: core 208.386 x 149.040 um, die 212.706 x 153.360 um (2.16 um margin), set in
+`flow/design.tcl`. A later RTL change needs a reason from a report, a review or a failing test.
+
+The RTL was changed once after freeze, because the placement report of pass 5 missed its setup bound
+(-54.6 ps against -47 ps with ideal clocks). The worst paths were the event counters' 48-bit adders, the
+check that all 512 contexts are free inside `STATUS.idle` (which also feeds the MBIST start) and the request
+queue's room check behind the response bank decode. After routing, the context state read also failed on
+the fanout of its select. Each counter is now three 16-bit segments with registered carries, the free
+check uses 64 flags registered from the next state, and the response tag and its bank are registered
+already decoded. The queue's room is compared on its registered count. Every read and port value is
+unchanged cycle by cycle, and the hop loop is still 4 cycles. The bench (17 of 17), mutants (27 of 30, 19
+of 20 in control), coverage (99.79% of lines, 99.57% of branches), equivalence of the RTL with its
+synthesized netlist and the four-state reset simulation pass on the new RTL, and a co-simulation of the old
+and new register blocks matched on 50,154 random reads. The first timing-driven placement of the new RTL
+(pass 6) gave -13.5 ps with ideal clocks.
 
 ## Targets and results
 
@@ -86,7 +98,7 @@ Each has a row in `signoff/pending`; the figures are pass 5's.
   synchronizer's `test_mode` bypass (reachable, not exercised by the bench, which ties `test_mode` low).
 - **Duplicated code**: the four SRAM wrappers share their 14-line hook-up to `hjp_sram_port`, since each
   keeps its module name and ports; the four macro models are near copies, one per macro type.
-- **Unscanned flops**: the TAP (asynchronous reset) and the reset synchronizers' first stages, 44 flops,
+- **Unscanned flops**: the TAP (asynchronous reset) and the reset synchronizers' first stages, 78 flops,
   stay out of the chains, as the specification's test section says.
 
 ## Documents
