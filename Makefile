@@ -7,6 +7,9 @@ THREADS ?= 8
 PLACE_DENSITY ?= 0.65
 FAST_PLACE ?= 0
 
+# ECO rounds at most, each a repair and a route of the design
+ECO_ROUNDS ?= 2
+
 # Combinational target: the core period less clock-to-output, setup and uncertainty
 ABC_DELAY_PS ?= 820
 
@@ -26,7 +29,7 @@ BACKEND := $(VIEWS) flow/backend.tcl
 YOSYS ?= yosys
 OPENROAD ?= openroad -exit -no_init
 STAGE_ENV = BUILD_DIR=$(BUILD) TOP=$(TOP) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) SDC_FLOW=$(SDC_FLOW) \
-  PLACE_DENSITY=$(PLACE_DENSITY) FAST_PLACE=$(FAST_PLACE)
+  PLACE_DENSITY=$(PLACE_DENSITY) FAST_PLACE=$(FAST_PLACE) ECO_ROUNDS=$(ECO_ROUNDS)
 
 .PHONY: all synth floorplan scan pdn place cts grt route eco final gds gds-picture signoff bumps check-bumps count ci ci-flow check-floorplan clean-flow stitch scan-shift reset-x reset-x-synth picture FORCE
 .DELETE_ON_ERROR:
@@ -70,16 +73,16 @@ $(BUILD)/4_place.hash: $(BUILD)/3_pdn.odb FORCE
 	$(call stamp,$< flow/place.tcl $(VIEWS) $(SDC_FILES),$(PLACE_DENSITY) $(FAST_PLACE))
 
 $(BUILD)/5_1_cts.hash: $(BUILD)/4_stitch.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/clock_tree.tcl flow/stage.tcl $(BACKEND) $(SDC_FILES),)
+	$(call stamp,$< $(BUILD)/scan_chains.txt flow/cts.tcl flow/clock_tree.tcl flow/scan_lockup.tcl flow/stage.tcl $(BACKEND) $(SDC_FILES),)
 
 $(BUILD)/5_2_grt.hash: $(BUILD)/5_1_cts.odb FORCE
-	$(call stamp,$< flow/grt.tcl flow/grt_route.tcl flow/clock_tree.tcl flow/stage.tcl $(BACKEND) $(SDC_FILES),)
+	$(call stamp,$< flow/grt.tcl flow/clock_tree.tcl flow/stage.tcl $(BACKEND) $(SDC_FILES),)
 
 $(BUILD)/5_3_route.hash: $(BUILD)/5_2_grt.odb FORCE
 	$(call stamp,$< flow/route.tcl $(BACKEND),)
 
 $(BUILD)/5_4_eco.hash: $(BUILD)/5_3_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/eco_route.tcl flow/stage.tcl $(BACKEND) $(SDC_FILES),)
+	$(call stamp,$< $(BUILD)/5_2_route.guide flow/eco.tcl flow/stage.tcl $(BACKEND) $(SDC_FILES),$(ECO_ROUNDS))
 
 $(BUILD)/6_final.hash: $(BUILD)/5_4_eco.odb FORCE
 	$(call stamp,$< flow/final.tcl $(BACKEND),)
@@ -116,8 +119,6 @@ $(BUILD)/5_1_cts.odb: $(BUILD)/5_1_cts.hash
 
 $(BUILD)/5_2_grt.odb: $(BUILD)/5_2_grt.hash
 	$(STAGE_ENV) $(OPENROAD) flow/grt.tcl > $(BUILD)/logs/5_2_grt.log 2>&1 || (tail -20 $(BUILD)/logs/5_2_grt.log; false)
-	@head -12 $(BUILD)/reports/5_2_repair.txt
-	$(STAGE_ENV) $(OPENROAD) flow/grt_route.tcl > $(BUILD)/logs/5_2_grt_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_2_grt_route.log; false)
 	@cat $(BUILD)/reports/5_2_grt_tree.txt
 	@head -12 $(BUILD)/reports/5_2_grt.txt
 
@@ -127,9 +128,7 @@ $(BUILD)/5_3_route.odb: $(BUILD)/5_3_route.hash
 
 $(BUILD)/5_4_eco.odb: $(BUILD)/5_4_eco.hash
 	$(STAGE_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/5_4_eco.log 2>&1 || (tail -20 $(BUILD)/logs/5_4_eco.log; false)
-	@head -4 $(BUILD)/reports/5_4_eco_repair.txt
-	$(STAGE_ENV) $(OPENROAD) flow/eco_route.tcl > $(BUILD)/logs/5_4_eco_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_4_eco_route.log; false)
-	@grep -E "Number of violations" $(BUILD)/logs/5_4_eco_route.log | tail -1
+	@grep -E "^round|Number of violations" $(BUILD)/logs/5_4_eco.log
 	@head -8 $(BUILD)/reports/5_4_eco.txt
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.hash
@@ -226,17 +225,23 @@ check-bumps: $(BUILD)/3_pdn.odb
 # RTL to GDS, the full sign-off run and the project's own checks. Every part
 # runs; the target fails if any fails.
 SIGNOFF_OUT ?= build/signoff/hjp
-OWN_CHECKS := check-bumps own-checks scan-shift-final mbist-tap-final reset-x-final
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS := check-bumps own-checks scan-shift-final mbist-tap-final reset-x-final views check-views
 
+# The run is recorded (runs/signoff.csv), so that the figures quoted in the
+# README come from the run that wrote them
 signoff: gds
 	@mkdir -p $(BUILD)/reports
 	@status=0; \
-	signoff run signoff/hjp.toml --out $(SIGNOFF_OUT) -j 4 > $(BUILD)/logs/signoff.log 2>&1 || status=1; \
-	grep -E "^(PASS|FAIL|OPEN|NOTE) |^SIGNOFF" $(BUILD)/logs/signoff.log; \
+	signoff run signoff/hjp.toml --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
+	  -D synth=$(BUILD)/1_synth.v -D odb=$(BUILD)/6_final.odb -D gds=$(BUILD)/6_final.gds > $(BUILD)/logs/signoff.log 2>&1 & \
+	signoff_job=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(BUILD)/logs/$$check.log 2>&1 && result=PASS || { result=FAIL; status=1; }; \
 	  echo "$$check $$result"; \
 	done; \
+	wait $$signoff_job || status=1; \
+	grep -E "^(PASS|FAIL|OPEN|NOTE) |^SIGNOFF" $(BUILD)/logs/signoff.log; \
 	exit $$status
 
 clean-flow:

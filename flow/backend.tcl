@@ -7,23 +7,48 @@ set gate_fanout 8
 set gate_span 20.0
 set gate_master ICGx3_ASAP7_75t_SL
 
-# Delay cells for hold repair. The platform's *xp* rule bars them with the
-# weak cells; freed here, a chain of BUFx2 at an input becomes one or two of
-# these (pass 3 put 550 hold buffers in one 20 um tile at the response inputs).
+# Leaf balance after the first global route: sinks within this window (ps,
+# slow corner) of the latest, by delay buffers of this master in front of
+# early leaves
+set clock_window 45.0
+set clock_delay_master BUFx4_ASAP7_75t_SL
+set clock_balance_rounds 3
+
+# Delay cells for hold repair only. The platform's *xp* rule bars them with the
+# weak cells. Freed for every repair in pass 5, they became repair_design's
+# smallest buffer (51 HB1xp67 repeaters, one on the worst setup path), so they
+# are freed around repair_timing -hold alone.
 set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
-# The platform's rule, then the delay cells freed
 proc repair_cells {} {
   set_dont_use $::dont_use_cells
+}
+
+proc hold_repair {margin args} {
   foreach pattern $::hold_delay_cells {
     unset_dont_use [get_lib_cells */$pattern]
   }
+  repair_timing -hold -hold_margin $margin -setup_margin 0 {*}$args
+  foreach pattern $::hold_delay_cells {
+    set_dont_use [get_lib_cells */$pattern]
+  }
 }
 
-# Repair margins in ps: hold beyond the SDC's 8 ps uncertainty, for the gap
-# between estimated and extracted parasitics
+# Repair margins in ps, hold beyond the SDC's 8 ps uncertainty. The tree stage
+# repairs against placement estimates with the smaller margins; the global-route
+# stage against its routes with margins measured on pass 5 (scripts/gr_vs_extract.tcl,
+# runs/closure.rst): on the same routes, the 200 worst setup endpoints lost a
+# median 31.5 ps from the global-route estimate to extraction (p75 34.6, p90
+# 37.5, most 67.0), and the 200 worst hold endpoints 1.1 ps (p90 5.4, most 14.6).
 set setup_margin 5
 set hold_margin 10
+set route_setup_margin 35
+set route_hold_margin 10
+
+# The platform's layer values stay. Over 2,288 sampled nets the extracted wire
+# capacitance was 0.955 of the global-route estimate in total, so scaling the
+# capacitance to it would widen the delay gap above, which comes from the wires'
+# resistance and coupling rather than their capacitance.
 
 # Slew and capacitance margins of repair_design in percent. Pass 4's extracted
 # wires left 264 pins over the 320 ps slew limit at the slow corner, the worst

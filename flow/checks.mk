@@ -3,7 +3,8 @@
 
 CHECK_DB ?= $(BUILD)/6_final.odb
 CHECK_STAGES ?= 2_floorplan 2_scan 3_pdn 4_place 4_stitch 5_1_cts 5_2_grt 5_3_route 5_4_eco 6_final
-CHAIN_FILE ?= $(BUILD)/scan_chains.txt
+# The chains as the tree stage left them, with its lockup latches
+CHAIN_FILE ?= $(BUILD)/scan_chains_cts.txt
 CHECK_THREADS ?= 2
 CHECK_REPORTS = $(BUILD)/reports
 

@@ -321,3 +321,111 @@ proc report_clock_arrivals {file} {
   close $handle
   puts [exec cat $file]
 }
+
+# Arrival (ps, midway between early and late) of every clk sink at a corner,
+# as {pin driver_instance arrival}
+proc clock_sink_arrivals {corner} {
+  sta::worst_slack_cmd max
+  set pins [sta::all_registers -clock_pins]
+  foreach gate [clock_gates] {
+    lappend pins [sta::find_pin "[$gate getName]/CLK"]
+  }
+  set rows {}
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} {
+      set edge rise
+    }
+    set found [::clock_arrival::at_vertex $vertex $edge]
+    if {![dict exists $found clk $corner]} continue
+    lassign [sta::sta_to_db_pin $pin] iterm
+    if {$iterm eq "" || $iterm eq "NULL"} continue
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    lappend rows [list $iterm $driver [expr {[dict get $found clk $corner] * 1e12}]]
+  }
+  return $rows
+}
+
+# Early leaves are delayed so that every sink arrives within `window` ps of
+# the latest: a buffer goes in front of each leaf driver (clock buffer or
+# clock gate) whose whole subtree is early, never past the latest arrival.
+# The tree builder balances the gates' stand-ins against the registers, so
+# gated registers run one gate delay late (23 ps at the slow corner in pass
+# 5) and ungated leaves with short wires early.
+proc balance_clock_leaves {window master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set rows [clock_sink_arrivals slow]
+  set latest [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 2}]]
+
+  # Subtree extremes of each driver, through the clock gates below it
+  set low {}
+  set high {}
+  foreach row $rows {
+    lassign $row iterm driver arrival
+    if {$driver eq ""} continue
+    set drivers [list $driver]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set above [driver_of_pin [$driver findITerm CLK]]
+      if {$above ne ""} {
+        lappend drivers $above
+      }
+    }
+    foreach inst $drivers {
+      set name [$inst getName]
+      if {![dict exists $low $name] || $arrival < [dict get $low $name]} {
+        dict set low $name $arrival
+      }
+      if {![dict exists $high $name] || $arrival > [dict get $high $name]} {
+        dict set high $name $arrival
+      }
+    }
+  }
+
+  # Buffers first; a gate waits for the next round when the buffer above it moved
+  set order {}
+  dict for {name early} $low {
+    set gate [string match ICG* [[[$::block findInst $name] getMaster] getName]]
+    lappend order [list $gate $name $early]
+  }
+  set inserted 0
+  set moved {}
+  foreach entry [lsort -integer -index 0 $order] {
+    lassign $entry gate name early
+    set need [expr {$latest - $window - $early}]
+    set room [expr {$latest - [dict get $high $name]}]
+    if {$need < 5.0 || $room < 10.0} continue
+    set inst [$::block findInst $name]
+    if {$gate} {
+      set above [driver_of_pin [$inst findITerm CLK]]
+      if {$above ne "" && [dict exists $moved [$above getName]]} continue
+    }
+    dict set moved $name 1
+    set input [expr {$gate ? "CLK" : "A"}]
+    set pin [$inst findITerm $input]
+    lassign [$inst getLocation] x y
+    incr inserted
+    insert_buffer -buffer_cell $master_name -net [[$pin getNet] getName] -load_pins [list "$name/$input"] \
+      -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+      -buffer_name "clock_delay_$::clock_delay_count" -net_name "clock_delay_net_$::clock_delay_count"
+    [[$inst findITerm $input] getNet] setSigType CLOCK
+    incr ::clock_delay_count
+  }
+  puts [format "clock balance: latest %.1f ps, %d leaf drivers delayed" $latest $inserted]
+  return $inserted
+}
+set clock_delay_count 0
+
+proc driver_of_pin {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}

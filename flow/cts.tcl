@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] design.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] scan_lockup.tcl]
 
 set build $::env(BUILD_DIR)
 read_db $build/4_stitch.odb
@@ -47,6 +48,14 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FLOW)
 estimate_parasitics -placement
+
+# Lockup latches where a chain joins distant branches of the tree
+insert_link_lockups $build/scan_chains.txt $build/scan_chains_cts.txt
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+
 report_clock_arrivals $build/reports/5_1_cts_tree.txt
 write_db $build/5_1_cts_tree.odb
 
@@ -55,7 +64,7 @@ unset_dont_use *_ASAP7_75t_SL
 repair_cells
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
+hold_repair $hold_margin -max_buffer_percent 20
 detailed_placement
 check_placement
 global_connect

@@ -1,7 +1,7 @@
 # Gate-level checks of a database: scan shift, MBIST through the TAP, reset X
 
 GLS_DB ?= $(BUILD)/6_final.odb
-GLS_CHAINS ?= $(BUILD)/scan_chains.txt
+GLS_CHAINS ?= $(BUILD)/scan_chains_cts.txt
 GLS_BUILD ?= $(BUILD)/gls
 GLS_THREADS ?= 2
 

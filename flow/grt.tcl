@@ -1,4 +1,7 @@
-# Global route, then repair against its parasitics at both corners
+# Global route, then repair against its parasitics at both corners. The
+# repaired routes are kept: the resizer reroutes the nets that it changes, and
+# the nets that legalization moves are routed incrementally, so that detailed
+# routing follows the routes that the repair saw.
 source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] design.tcl]
 source [file join [file dirname [info script]] backend.tcl]
@@ -8,27 +11,81 @@ source [file join [file dirname [info script]] stage.tcl]
 set build $::env(BUILD_DIR)
 read_db $build/5_1_cts.odb
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDefUnits]
 repair_cells
 timing_setup
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+
+# The trunk rule keeps its triple width on M6 and M7 only (see route.tcl); the
+# global route reserves the same widths that detailed routing will draw
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule ne "NULL"} {
+  foreach layer_name {M1 M2 M3 M4 M5} {
+    set layer [$tech findLayer $layer_name]
+    [$trunk_rule getLayerRule $layer] setWidth [$layer getWidth]
+  }
+}
 
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/5_2_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_clock_arrivals $build/reports/5_2_grt_tree_before.txt
 
-# Repair against the global route's parasitics, then legalize. The nets are
-# routed again from scratch in a session of its own (grt_route.tcl): pass 3's
-# incremental reroute after this repair had not ended after 30 minutes, and
-# pass 2's left the clock's arrivals spread by 325 ps.
-estimate_parasitics -global_routing
+# Leaf balance against the routed clock nets
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+  global_route -start_incremental
+  set delayed [balance_clock_leaves $clock_window $clock_delay_master]
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  if {!$delayed} break
+}
+report_clock_arrivals $build/reports/5_2_grt_tree_balanced.txt
+stage_report $build/reports/5_2_grt_before.txt
+
+# Electrical repair
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_2_congestion_design.rpt
+
+# Setup and hold repair
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+hold_repair $route_hold_margin -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_2_congestion_timing.rpt
 check_placement
 global_connect
 
+# ASAP7's technology LEF has no antenna rules, so this finds nothing; it runs
+# so that a later kit or LEF with rules is not passed unchecked
+check_antennas -report_file $build/reports/5_2_antennas.txt
+
+write_guides $build/5_2_route.guide
+write_db $build/5_2_grt.odb
+
 estimate_parasitics -global_routing
-stage_report $build/reports/5_2_repair.txt
-write_db $build/5_2_repair.odb
+report_clock_arrivals $build/reports/5_2_grt_tree.txt
+
+# The ten latest register clock pins at the slow corner, with the net that
+# feeds each, to find where the tree is late
+set late {}
+foreach pin [sta::all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  if {$edge eq ""} continue
+  set found [::clock_arrival::at_vertex $vertex $edge]
+  if {![dict exists $found clk slow]} continue
+  lappend late [list [expr {[dict get $found clk slow] * 1e12}] [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]]]
+}
+set handle [open $build/reports/5_2_grt_late_sinks.txt w]
+foreach row [lrange [lsort -real -decreasing -index 0 $late] 0 9] {
+  puts $handle [format "%7.1f ps  %s  net %s" {*}$row]
+}
+close $handle
+puts [exec cat $build/reports/5_2_grt_late_sinks.txt]
+
+stage_report $build/reports/5_2_grt.txt
