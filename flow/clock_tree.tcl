@@ -276,8 +276,8 @@ proc assign_trunk_rule {} {
   return $count
 }
 
-# Latest and earliest clk arrival by sink class at each corner, each sink taken
-# midway between its early and late arrival
+# Latest and earliest arrival of the clk port's rising edge by sink class at
+# each corner, each sink taken midway between its early and late arrival
 proc report_clock_arrivals {file} {
   sta::worst_slack_cmd max
   set handle [open $file w]
@@ -286,9 +286,7 @@ proc report_clock_arrivals {file} {
     set classes {}
     foreach pin [sta::all_registers -clock_pins] {
       set vertex [lindex [$pin vertices] 0]
-      set edge [::clock_arrival::active_edge $vertex]
-      if {$edge eq ""} continue
-      set found [::clock_arrival::at_vertex $vertex $edge]
+      set found [::clock_arrival::at_vertex $vertex rise]
       if {![dict exists $found clk $corner]} continue
       set cell [[[$pin instance] cell] name]
       if {$cell in $::macro_masters} {
@@ -322,8 +320,8 @@ proc report_clock_arrivals {file} {
   puts [exec cat $file]
 }
 
-# Arrival (ps, midway between early and late) of every clk sink at a corner,
-# as {pin driver_instance arrival}
+# Arrival (ps, midway between early and late) of the clk port's rising edge at
+# every clk sink at a corner, as {pin driver_instance arrival}
 proc clock_sink_arrivals {corner} {
   sta::worst_slack_cmd max
   set pins [sta::all_registers -clock_pins]
@@ -333,11 +331,7 @@ proc clock_sink_arrivals {corner} {
   set rows {}
   foreach pin $pins {
     set vertex [lindex [$pin vertices] 0]
-    set edge [::clock_arrival::active_edge $vertex]
-    if {$edge eq ""} {
-      set edge rise
-    }
-    set found [::clock_arrival::at_vertex $vertex $edge]
+    set found [::clock_arrival::at_vertex $vertex rise]
     if {![dict exists $found clk $corner]} continue
     lassign [sta::sta_to_db_pin $pin] iterm
     if {$iterm eq "" || $iterm eq "NULL"} continue
@@ -408,13 +402,21 @@ proc balance_clock_leaves {window master_name} {
     dict set moved $name 1
     set input [expr {$gate ? "CLK" : "A"}]
     set pin [$inst findITerm $input]
-    lassign [$inst getLocation] x y
-    incr inserted
-    insert_buffer -buffer_cell $master_name -net [[$pin getNet] getName] -load_pins [list "$name/$input"] \
-      -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
-      -buffer_name "clock_delay_$::clock_delay_count" -net_name "clock_delay_net_$::clock_delay_count"
-    [[$inst findITerm $input] getNet] setSigType CLOCK
+    set parent [$pin getNet]
+
+    # A buffer and its net by odb: insert_buffer with one load legalizes the
+    # new cell at once, and that crashed with the global route loaded
+    set buffer [odb::dbInst_create $::block $master "clock_delay_$::clock_delay_count"]
+    set net [odb::dbNet_create $::block "clock_delay_net_$::clock_delay_count"]
+    $net setSigType CLOCK
+    $pin disconnect
+    $pin connect $net
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
     incr ::clock_delay_count
+    incr inserted
   }
   puts [format "clock balance: latest %.1f ps, %d leaf drivers delayed" $latest $inserted]
   return $inserted
