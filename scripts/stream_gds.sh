@@ -25,3 +25,30 @@ GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=hjp -rd in_def="$build/6
   -rd seal_file= -rd out_file="$build/6_final.gds" -rd tech_file="$build/klayout.lyt" -rd layer_map= \
   -r "$FLOW_HOME/util/def2stream.py"
 test -s "$build/6_final.gds"
+
+# The layer map puts the pins' DEF shapes on the pin datatype (251) alone, and
+# the routes end at their access points, short of the die edge. Each pin shape
+# is drawn on its metal too, so that a chip wire landing on any part of a pin
+# meets metal.
+"${PYTHON_EXE:-python3}" - "$build/6_final.gds" <<'PYTHON'
+import sys
+import klayout.db as db
+
+layout = db.Layout()
+layout.read(sys.argv[1])
+top = layout.top_cell()
+drawn = 0
+for index in list(layout.layer_indexes()):
+    info = layout.get_info(index)
+    if info.datatype != 251:
+        continue
+    target = layout.layer(info.layer, 0)
+    for shape in top.shapes(index).each():
+        if shape.is_box() or shape.is_polygon() or shape.is_path():
+            top.shapes(target).insert(shape)
+            drawn += 1
+if drawn == 0:
+    sys.exit("no pin shape on datatype 251")
+layout.write(sys.argv[1])
+print(f"pin shapes drawn on their metal: {drawn}")
+PYTHON

@@ -1,0 +1,71 @@
+# Consumer check of a mode's hand-off SDC: read alone by OpenSTA on the
+# hand-off netlist, with no warning, no unconstrained endpoint and no variable
+# or sourced file
+source [file join [file dirname [info script]] .. flow platform.tcl]
+
+set views $::env(VIEWS_DIR)
+set mode $::env(MODE)
+set sdc $views/hjp_$mode.sdc
+set failures 0
+proc result {ok message} {
+  puts "[expr {$ok ? {PASS} : {FAIL}}] sdc $::mode: $message"
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+# Output-pin timing groups in the kit's Liberty
+suppress_msg 1212
+foreach flavour $vt_flavours {
+  foreach lib [cell_libs $flavour SS] {
+    read_liberty $lib
+  }
+}
+foreach lib $macro_libs {
+  read_liberty $lib
+}
+read_verilog $views/hjp.v
+link_design hjp
+
+# Text: numbers only, nothing sourced
+set handle [open $sdc]
+set text [read $handle]
+close $handle
+set sourced [regexp -all -line {^\s*source\s} $text]
+set variables [expr {[regexp -all {\$} $text] + [regexp -all -line {^\s*set\s} $text]}]
+result [expr {$sourced == 0}] "$sourced source commands"
+result [expr {$variables == 0}] "$variables variable references or assignments"
+
+# Read with the timer's messages caught
+set messages [sta::redirect_string_begin]
+set status [catch {read_sdc $sdc} error]
+set messages [sta::redirect_string_end]
+if {$status} {
+  append messages "\nError: $error"
+}
+set warnings [regexp -all -line {^(Warning|Error)} $messages]
+foreach line [split $messages \n] {
+  if {[regexp {^(Warning|Error)} $line]} {
+    puts "  $line"
+  }
+}
+result [expr {$status == 0 && $warnings == 0}] "read_sdc gives $warnings warnings or errors"
+
+# Clocks propagated; every endpoint constrained, no loop, no clock conflict
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set report [string trim [sta::redirect_string_end]]
+set lines [expr {$report eq "" ? 0 : [llength [split $report \n]]}]
+foreach line [lrange [split $report \n] 0 19] {
+  puts "  $line"
+}
+result [expr {$lines == 0}] "check_setup reports $lines lines"
+
+set clocks [llength [all_clocks]]
+result [expr {$clocks > 0}] "$clocks clocks defined"
+
+if {$failures} {
+  puts "FAIL sdc $mode: $failures checks failed"
+  exit 1
+}
+puts "PASS sdc $mode"
