@@ -13,6 +13,10 @@ def main():
     gds, png = sys.argv[1], sys.argv[2]
     width = int(sys.argv[3]) if len(sys.argv) > 3 else 1800
     view = lay.LayoutView()
+
+    # Pin labels are drawn as text running past the die edge, which reads as
+    # shapes outside the outline; the GDS has none there
+    view.set_config("text-visible", "false")
     view.load_layout(gds, True)
     view.max_hier()
     view.add_missing_layers()
