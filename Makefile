@@ -7,8 +7,9 @@ THREADS ?= 8
 PLACE_DENSITY ?= 0.65
 FAST_PLACE ?= 0
 
-# ECO rounds at most, each a repair and a route of the design
-ECO_ROUNDS ?= 2
+# ECO rounds at most, each a repair and a route of the whole design (about an
+# hour); the ECO takes up to two
+ECO_ROUNDS ?= 1
 
 # Combinational target: the core period less clock-to-output, setup and uncertainty
 ABC_DELAY_PS ?= 820

@@ -7,13 +7,6 @@ set gate_fanout 8
 set gate_span 20.0
 set gate_master ICGx3_ASAP7_75t_SL
 
-# Leaf balance after the first global route: sinks within this window (ps,
-# slow corner) of the latest, by delay buffers of this master in front of
-# early leaves
-set clock_window 45.0
-set clock_delay_master BUFx4_ASAP7_75t_SL
-set clock_balance_rounds 3
-
 # Delay cells for hold repair only. The platform's *xp* rule bars them with the
 # weak cells. Freed for every repair in pass 5, they became repair_design's
 # smallest buffer (51 HB1xp67 repeaters, one on the worst setup path), so they

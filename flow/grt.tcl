@@ -31,17 +31,6 @@ pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/5_2_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_clock_arrivals $build/reports/5_2_grt_tree_before.txt
-
-# Leaf balance against the routed clock nets
-for {set round 0} {$round < $clock_balance_rounds} {incr round} {
-  global_route -start_incremental
-  set delayed [balance_clock_leaves $clock_window $clock_delay_master]
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  if {!$delayed} break
-}
-report_clock_arrivals $build/reports/5_2_grt_tree_balanced.txt
 stage_report $build/reports/5_2_grt_before.txt
 
 # Electrical repair
