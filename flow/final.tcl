@@ -25,6 +25,24 @@ write_def $build/6_final.def
 write_verilog $build/6_final.v
 write_verilog -include_pwr_gnd $build/6_final_pg.v
 
+# HB delay cells by the role that their name gives (hold, wire, load_slew and
+# so on); only hold repair may use them
+set roles {}
+foreach inst [$block getInsts] {
+  if {![string match HB* [[$inst getMaster] getName]]} continue
+  if {![regexp {^([a-z_]+?)_?[0-9]*$} [$inst getName] - role]} {
+    set role other
+  }
+  dict incr roles $role
+}
+set handle [open $build/reports/hb_cells.txt w]
+puts $handle "HB delay cells by role in the final database"
+dict for {role count} $roles {
+  puts $handle [format "%-12s %6d" $role $count]
+}
+close $handle
+puts [exec cat $build/reports/hb_cells.txt]
+
 set fill 0
 foreach inst [$block getInsts] {
   if {[string match {DECAP*} [[$inst getMaster] getName]] || [string match {FILLER*} [[$inst getMaster] getName]]} {
