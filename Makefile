@@ -129,7 +129,7 @@ $(BUILD)/5_3_route.odb: $(BUILD)/5_3_route.hash
 
 $(BUILD)/5_4_eco.odb: $(BUILD)/5_4_eco.hash
 	$(STAGE_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/5_4_eco.log 2>&1 || (tail -20 $(BUILD)/logs/5_4_eco.log; false)
-	@grep -E "^round|Number of violations" $(BUILD)/logs/5_4_eco.log
+	@grep -E "^round|Number of violations" $(BUILD)/logs/5_4_eco.log || echo "no ECO round ran"
 	@head -8 $(BUILD)/reports/5_4_eco.txt
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.hash

@@ -14,6 +14,11 @@ its final layout (run record "First full passes", its sections on pass 5). Each 
 its figures. Outline, budgets and grid are settings of the flow, not results. The block is not signed off
 yet (Open items).
 
+Pass 6 (run record "Closure pass (pass 6)") changed the RTL after freeze and the flow. Its final layout is
+not signed off either, and it misses the clock targets by more than pass 5 (372.7 ps of insertion and 151.9
+ps of skew at the slow corner, by the own clock check). Its open items are in ``signoff/pending``. The
+tables below keep pass 5's figures, and the pins, budgets, grid and test hook-up are the same in both.
+
 Outline
 -------
 

@@ -8,7 +8,8 @@ result.
 
 The figures are from pass 5, the flow of commit 1d164a7 on the RTL frozen at commit 13a03ef, built in
 ``build/hjp``, and the full sign-off run on its final layout (run record "First full passes", its sections
-on pass 5). Each table says where its figures come from.
+on pass 5). Each table says where its figures come from. The scan chains and their lockup latches are pass
+6's (run record "Closure pass (pass 6)").
 
 Modes
 -----
@@ -40,46 +41,49 @@ The smaller domain, ``reg_clk``, comes first, and the order is then cut into 16 
 first chains taking one flop more where the count does not divide. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``.
 
-A lockup latch follows a flop whose successor is in the other clock domain, or more than 40% of the core
-width away (Manhattan distance), which is taken as a distant branch of the tree. The latch is a DLLx1 on the
-clock of the flop before it and is open while that clock is low. It holds the bit through the high half of
-the cycle and adds no shift cycle. Every scan flop passes its inverted output (QN) to the next scan input,
-so a chain with an odd number of flops delivers the complement of what was shifted in.
+A lockup latch follows a flop whose successor is in the other clock domain. After the clock tree is built,
+the tree stage (``flow/scan_lockup.tcl``) also puts one on every link whose hold-check skew at the fast
+corner is over 6.4 ps, which is the specification's rule for a link between distant branches of the tree.
+The latch is a DLLx1 on the clock of the flop before it and is open while that clock is low. It holds the
+bit through the high half of the cycle and adds no shift cycle. Every scan flop passes its inverted output
+(QN) to the next scan input, so a chain with an odd number of flops delivers the complement of what was
+shifted in.
 
 The TAP's flops, which run on ``tck`` and partly reset asynchronously, are not scanned. Neither is the first
 stage of each reset synchronizer, which samples its pin.
 
 =================  ===================================================================
-Figure             Pass 5
+Figure             Pass 6
 =================  ===================================================================
-Scan flops         9,855 (9,765 on ``clk``, 90 on ``reg_clk``, all on the rising edge)
-Chains             16, of 615 and 616 flops (0.16% apart, limit 2%)
-Lockup latches     1 (``scan_lockup_0``, chain 0, after the ``reg_clk`` flops)
-Flops not scanned  78 (76 in the TAP, 2 first stages of the reset synchronizers)
+Scan flops         9,987 (on ``clk`` and ``reg_clk``, all on the rising edge)
+Chains             16, of 624 and 625 flops (0.16% apart, limit 2%)
+Lockup latches     1,386: ``scan_lockup_0`` where chain 0 leaves the ``reg_clk`` flops, and 1,385
+                   on links between distant branches
+Flops not scanned  78 (76 in the TAP, 2 first stages of the reset synchronizers), pass 5
 =================  ===================================================================
 
-The chains of pass 5 are below. The full order is in the chain file that the stitching step writes
-(``build/hjp/scan_chains.txt``) and in the STIL view of ``make views``.
+The chains of pass 6 are below, from the chain file that the tree stage writes
+(``build/hjp/scan_chains_cts.txt``). The full order is in that file and in the STIL view of ``make views``.
 
 =====  =====  =======  ========  ==============================================================  ==============================================================
 Chain  Flops  Lockups  Inverted  First flop                                                      Last flop
 =====  =====  =======  ========  ==============================================================  ==============================================================
-0      616    1        no        ``bridge.held_wdata[0]_reg``                                    ``parking.free_search.tree[2].pick[4].inner.low_position_reg``
-1      616    0        no        ``parking.free_search.tree[2].pick[5].inner.low_position_reg``  ``responses.fresh_data[120]_reg``
-2      616    0        no        ``responses.fresh_data[137]_reg``                               ``arbiter.hop_entry[125]_reg``
-3      616    0        no        ``registers.shadow[46]_reg``                                    ``staging.place_data[305]_reg``
-4      616    0        no        ``staging.place_data[570]_reg``                                 ``cfg_mask[21]_reg``
-5      616    0        no        ``cfg_mask[19]_reg``                                            ``contexts.state[324]_reg``
-6      616    0        no        ``contexts.state[257]_reg``                                     ``staging.place_data[581]_reg``
-7      616    0        no        ``staging.place_data[579]_reg``                                 ``contexts.entry_value[1299]_reg``
-8      616    0        no        ``contexts.entry_value[1317]_reg``                              ``batches.live[6]_reg``
-9      616    0        no        ``batches.live[5]_reg``                                         ``contexts.entry_value[3036]_reg``
-10     616    0        no        ``contexts.state[1014]_reg``                                    ``lane[0].hash.stage1_rows[0][255]_reg``
-11     616    0        no        ``lane[0].hash.stage1_rows[0][49]_reg``                         ``lane[0].hash.token[348]_reg``
-12     616    0        no        ``refetch.bucket[4]_reg``                                       ``one_queue.requests.buffer_data[79]_reg``
-13     616    0        no        ``one_queue.requests.bank[0].memory.access.wdata[11]_reg``      ``responses.arrive_data[437]_reg``
-14     616    0        no        ``responses.arrive_data[53]_reg``                               ``responses.arrive_data[270]_reg``
-15     615    0        yes       ``responses.arrive_data[344]_reg``                              ``responses.arrive_tag[11]_reg``
+0      625    83       yes       ``bridge.held_wdata[8]_reg``                                    ``registers.shadow[75]_reg``
+1      625    72       yes       ``registers.shadow[76]_reg``                                    ``packer.line_probe[13]_reg``
+2      625    60       yes       ``packer.line_probe[1]_reg``                                    ``responses.fresh_data[253]_reg``
+3      624    93       no        ``responses.fresh_data[46]_reg``                                ``staging.place_data[540]_reg``
+4      624    74       no        ``packer.held[96]_reg``                                         ``contexts.entry_value[879]_reg``
+5      624    57       no        ``contexts.entry_value[876]_reg``                               ``context_epoch[147]_reg``
+6      624    67       no        ``context_epoch[149]_reg``                                      ``staging.place_data[528]_reg``
+7      624    100      no        ``staging.place_data[580]_reg``                                 ``context_epoch[3]_reg``
+8      624    115      no        ``refetch.group_long[27]_reg``                                  ``contexts.entry_value[787]_reg``
+9      624    95       no        ``contexts.entry_value[999]_reg``                               ``ingest.buffer[299]_reg``
+10     624    97       no        ``ingest.buffer[104]_reg``                                      ``lane[0].hash.token[36]_reg``
+11     624    112      no        ``lane[0].hash.token[46]_reg``                                  ``lane[0].hash.token[171]_reg``
+12     624    106      no        ``lane[0].hash.token[103]_reg``                                 ``one_queue.requests.spare_data[0]_reg``
+13     624    103      no        ``arbiter.lane_word[3]_reg``                                    ``contexts.entry_value[2397]_reg``
+14     624    97       no        ``contexts.entry_value[2395]_reg``                              ``responses.arrive_data[98]_reg``
+15     624    55       no        ``responses.arrive_data[74]_reg``                               ``contexts.entry_value[1575]_reg``
 =====  =====  =======  ========  ==============================================================  ==============================================================
 
 Shift and capture

@@ -179,8 +179,13 @@ proc extract_both {spef} {
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 }
+# Extraction reorders the wires and drops the router's patch shapes (pass 6:
+# 122,005 RECT patches in the routed DEF, none in the ECO's database written
+# after it, and 17,786 V1 enclosure markers in the deck), so a database is
+# written only before extraction
 extract_both ${eco_output}_before.spef
 set last_spef ${eco_output}_before.spef
+set last_db $eco_input
 stage_report $build/reports/5_4_eco_before.txt
 
 # The clock networks stay as routed: their nets and tree cells are held, and
@@ -248,15 +253,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {![llength $touched]} break
 
   set guides [reroute_design $guides $round]
+  write_db ${eco_output}_$round.odb
+  set last_db ${eco_output}_$round.odb
   extract_both ${eco_output}_$round.spef
   set last_spef ${eco_output}_$round.spef
   stage_report $build/reports/5_4_eco_$round.txt
-  write_db ${eco_output}_$round.odb
 
   if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} break
 }
 
 check_antennas -report_file $build/reports/5_4_antennas.txt
 file copy -force $last_spef $eco_output.spef
-write_db $eco_output.odb
+file copy -force $last_db $eco_output.odb
 stage_report $build/reports/5_4_eco.txt

@@ -169,3 +169,27 @@ pass 4, whose figures are from extracted parasitics of the routed layout.
      - 67,747
      - 9,280
      - `first_full_pass.rst`
+   * - Pass 6: RTL after freeze, HB cells for hold only, repaired global routes kept with measured margins,
+       lockup latches by skew, ECO stage on the earlier guides; no ECO round (``ECO_ROUNDS=0``)
+     - RTL of 6c71bd2, flow of 06cee9b
+     - GDS; full sign-off run with ``--record`` (``build/signoff/p6``): 18 checks pass, slack and electrical
+       open, lvs, drc and routing fail on the patch shapes that the ECO stage's database lost
+     - -48.0 (sign-off, func SS); -13.5 placed, ideal clocks
+     - -0.59 (40 endpoints)
+     - -52.2 (sign-off, FF)
+     - 0
+     - none from the router; 20,251 deck markers from the lost patches
+     - 69,177
+     - 19,351 (flow's count)
+     - `closure.rst`
+   * - Pass 6's routed layout with its database written before extraction (``build/p6fix``)
+     - flow of the commit after 06cee9b
+     - ``signoff run --only lvs,drc,routing`` (``build/signoff/p6fix``)
+     - 
+     - 
+     - 
+     - 
+     - lvs passes; drc and routing in ``closure.rst``
+     - 69,177
+     - 
+     - `closure.rst`

@@ -1,0 +1,291 @@
+Closure pass (pass 6)
+=====================
+
+Pass 5 left setup, hold, slew, capacitance and clock skew open. Before pass 6 we measured each class on
+pass 5's own databases (``build/hjp``, flow of commit 1d164a7), so that every change in pass 6 rests on a
+figure from those layouts. Pass 6 is then one flow run from synthesis, with the RTL changed after freeze,
+in ``build/p6``.
+
+Global-route estimate against extraction
+----------------------------------------
+
+Pass 5's repair at global route reached +5.2 ps, the global route made from scratch after it gave
+-111.0 ps, and extraction -125.7 ps. To separate the two effects we compared the estimate with extraction
+on the same routes: ``scripts/gr_vs_extract.tcl`` global-routes ``5_2_grt.odb`` again with the flow's
+settings and reads ``5_3_route.odb``, which detailed routing laid on those guides, with its extracted SPEF.
+Each session lists the 3,000 worst setup and hold endpoints of each path group and the wire capacitance of
+every 25th signal net, and ``scripts/gr_vs_extract.py`` compares them::
+
+  setup, slow corner: the 200 worst extracted endpoints (0 more had no global-route figure),
+    worst extracted -125.7 ps; global-route slack less extracted slack (ps):
+    mean 26.9  sd 13.4  p10 3.3  median 31.5  p75 34.6  p90 37.5  max 67.0  min -16.1
+  hold, fast corner: the 200 worst extracted endpoints (4 more had no global-route figure),
+    worst extracted -13.1 ps; global-route slack less extracted slack (ps):
+    mean 0.6  sd 4.8  p10 -5.8  median 1.1  p75 3.0  p90 5.4  max 14.6  min -16.4
+  wire capacitance, extracted over global-route estimate: 2288 nets
+    total 0.955  median 0.714  p10 0.301  p90 1.106
+
+The critical setup paths lose about 30 ps from the estimate to extraction, while the estimate's total wire
+capacitance is 4.5% high. The loss is therefore in the wires' resistance and coupling, not their
+capacitance, and scaling the layer capacitance to the measured ratio would widen it. The platform's layer
+values stay. The global-route repair keeps 35 ps of setup margin (the p75 of the loss) and 10 ps of hold
+margin (between the p90 and the largest), written beside the settings in ``flow/backend.tcl``. The first
+script version looked endpoints up by name, which the timer reads as patterns where a name has brackets,
+and compared the wrong pins (a mean loss of -2.5 ps); each session now lists its own endpoints.
+
+The repaired routes are kept: ``flow/grt.tcl`` repairs on its own routes, reroutes the nets that
+legalization moved with ``global_route -start_incremental`` and ``-end_incremental``, and writes the guides
+that detailed routing follows. ``flow/grt_route.tcl``, which routed the repaired placement from scratch,
+is gone.
+
+HB delay cells as repeaters
+---------------------------
+
+``repair_cells`` in ``flow/backend.tcl`` freed the HB cells for every repair, and ``repair_design`` took
+``HB1xp67`` as its smallest buffer: 40 ``wire*`` and 11 ``load_slew*`` repeaters in pass 5's final
+database, one of them on the worst setup path (183 ps, 416 ps slew) and one the capacitance miss. The HB
+cells are now freed only inside ``hold_repair``, around ``repair_timing -hold``.
+
+ECO
+---
+
+Pass 4's incremental ECO failed with 11,812 nets whose guides missed a pin. Its log
+(``5_4_eco_incremental.log``) shows why: the router read 705,281 guides, one set for every net, because
+``global_route -start_incremental`` in a fresh session on a routed database routes every net again and
+``-end_incremental`` writes all their guides. Untouched nets thus reached the router with their old wires
+and new guides, and legalization, with no cell locked, had moved cells under old wires
+(``checkConnectivity break, net _00000_`` with old segments "not visited").
+
+The ECO stage (``flow/eco.tcl``) now holds the clock networks (nets and tree cells don't-touch, no
+register, latch or clock gate may change master) and locks every unchanged cell around legalization, so
+only new and resized cells move. We then tried three ways to route its result, each on pass 5's routed
+database (repair: 88 buffers by ``repair_design``, 74 resized cells, 4 pin swaps, 41 hold buffers; 494
+nets touched):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Router
+   * - Touched nets' wires destroyed, guides from the incremental global route for every net
+     - 1,071,110 markers at 30% of the first iteration, 30 GB; stopped
+   * - The same, with the guides of the 64,195 untouched nets cleared
+     - 11,982 guides read, then 1,071,375 markers at 40% and 1,733,823 at 60% of the first iteration,
+       on untouched nets (``net21900``, ``_02935_``); stopped
+   * - Every signal wire destroyed, guides merged: the 494 touched nets' from the incremental global
+       route, the 64,059 others' from the guides that their detailed route had followed
+     - 692,306 guides read; 27,081 markers after the first iteration and 4,742 after the second, as in
+       a full route (pass 4's first iteration left 26,751); stopped in the third iteration to give its
+       cores to pass 6
+
+The router of this OpenROAD build does not take an incremental job on a routed database here, so the ECO
+routes the design again, each untouched net on its own earlier guides.
+
+Clock skew
+----------
+
+Pass 5's own clock check read 81.1 ps of skew at the slow corner. Read from its final database with the
+ECO's SPEF (midway between early and late arrival, derates off), the 3,661 registers behind clock gates
+arrived 25 ps later on average than the 6,115 others (257.3 against 232.0 ps): the tree builder balances
+each gate's stand-in with the registers, and the gate then adds its own delay (15.8 to 27.9 ps from its
+clock pin to its registers, median 23.3). The latest sinks, ``refetch.group_epoch`` behind
+``_91675__leaf5``, sit on gates fed by ``clkbuf_leaf_66_clk`` and ``clkbuf_leaf_329_clk``, two leaf
+buffers 26 um east of their parent ``clkbuf_5_13__f_clk`` while its other leaves stand beside it. Their
+input wire makes their stage 63 to 66 ps against 35 ps for a near leaf, and the gate adds 21 ps on top.
+
+We tried to pull the early leaves up to the latest with a delay buffer in front of each early leaf driver
+(``balance_clock_leaves``, 45 ps window). On pass 5's tree with placement parasitics it took the slow
+corner's skew from 97.9 to 76.8 and 56.0 ps in two rounds (365 and 359 buffers), the fast corner's from
+90.9 to 77.3 and 64.2 ps. In pass 6's global-route stage the first report gave 145.5 ps and 375.1 ps of
+insertion, and three rounds (378, 373 and 381 buffers) pushed the latest sink to 391.6 ps while the skew
+came down only to 104.7 ps, past the insertion limit; ``repair_design`` then stopped on
+``EST-0104 inconsistent parasitics state``. The step is out of the flow.
+
+Pass 6's tree itself reads 60.2 ps (slow) and 48.8 ps (fast) with placement parasitics, and 145.4 ps with
+375.0 ps of insertion once globally routed (flow report, derates on). A fresh global route of the repaired
+placement read with derates off puts the sinks between 228.9 ps (1st percentile) and 299.6 ps (99th), and
+the latest, 321.2 ps, are again the refetch group behind a split gate (``refetch.group_marks`` on
+``_92531__leaf6``), with the leaves of its sister gates at 304 to 309 ps. Balancing that branch at its
+cause, the leaf buffers that stand far from their parent, needs a change to the tree's clustering that we
+did not make.
+
+Lockup latches
+--------------
+
+Pass 5's stitcher put a lockup latch only where a chain changed domain (one, ``scan_lockup_0``): its
+distance rule never fired, since no link was longer than 68 um. We read both clock arrivals of every link
+at the fast corner on pass 5's tree database (placement parasitics) and on its routed database (extracted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 9,838 links between flops, fast corner
+     - Tree, placement estimates
+     - Routed, extracted
+   * - Hold-check skew (capture late less launch early less common pessimism): min, median, 99%, max
+     - -29.0, 0.3, 23.8, 46.2 ps
+     - -36.5, 0.6, 28.0, 59.9 ps
+   * - Links over 6.4 / 10 / 20 / 30 ps
+     - 1,350 / 766 / 178 / 25
+     - 1,381 / 811 / 189 / 81
+   * - SI hold slack with the flow's constraints
+     - -19.1 ps, 141 negative
+     - +1.3 ps, none negative (after hold buffers)
+
+The change of a link's skew from the estimate to extraction had a 99th percentile of 6.8 ps. The smallest
+clock-to-QN plus SI wire less SI hold of any link is 21.2 ps, so a link takes a latch when its skew is over
+21.2 - 8 (hold uncertainty) - 6.8 = 6.4 ps. ``flow/scan_lockup.tcl`` applies the rule in the tree stage,
+right after the tree is built: on pass 5's tree it picked 1,350 links, and the chain check and the scan
+shift simulation (359,121 checks) passed on the result. With the rule the largest flop-to-flop hold skew
+left is 8.6 ps. A synchronizer's first stage never feeds a latch: its link is left to hold repair.
+
+Shape beyond the die edge
+-------------------------
+
+The committed GDS picture showed bars past the north and east edges. A pass over every layer and cell of
+pass 5's GDS, labels included, found no shape outside the die: the bars were the pins' text labels, which
+KLayout draws as text running past the edge. ``scripts/gds_png.py`` now hides text. The same pass found
+the real fault at those windows: the layer map streams each DEF pin onto the pin datatype (251) only, and
+the routes end at the pins' access points, 16 to 64 nm short of the die edge, so no pin had metal out to
+the edge. ``scripts/stream_gds.sh`` now draws each pin shape on its metal as well (1,396 shapes), and the
+LEF check passes on pass 5's GDS so patched.
+
+Pass 6
+------
+
+The flow of commit 06cee9b with the RTL of commit 6c71bd2, from synthesis in ``build/p6``: placement at 4
+threads, every later stage at 10. The ECO stage ran with ``ECO_ROUNDS=0``, which only extracts the routed
+layout and writes it on: one ECO round routes the whole design again (about 80 minutes here), which did
+not fit the session. The ECO round on pass 6's routed database ran beside the sign-off run in
+``build/p6eco1`` (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Synthesis
+     - 53,613 cells, 16,621.6 um2 (pass 5: 53,115 and 16,546.2)
+   * - Placement, ideal clocks (``4_place``)
+     - WNS -13.5 ps, TNS -29.4 ps (pass 5: -54.6 ps, -1,374.4 ps): within the 5% bound of -47 ps, short
+       of 0. Worst ``ingest.ready_reg``, ``one_queue.requests.stored[8]_reg``
+   * - Stitching
+     - 9,987 flops in 16 chains of 624 and 625 (0.16%), one lockup latch at the ``reg_clk`` crossing
+   * - Tree and repair (``5_1_cts``)
+     - 1,385 lockup latches added (1,386 in all). Tree, placement parasitics: skew 60.2 ps slow and 48.8 ps
+       fast, insertion 269.5 ps. Repair: 565 buffers on 31 nets, 56 cells resized, 1,424 hold buffers;
+       WNS +4.9 ps, worst hold +6.4 ps, 67,545 instances
+   * - Global route (``5_2_grt``)
+     - No overflow (28.51% of resources). Before repair: skew 145.4 ps slow and 148.5 ps fast, insertion
+       375.0 ps; WNS -778.8 ps, worst hold -99.3 ps. ``repair_design`` 456 buffers on 241 nets;
+       ``repair_timing`` setup to +14.4 ps at the 35 ps margin (40 endpoints short of it, 1,586 cells
+       resized, 1,380 of them to SLVT); hold from -99.2 to -50.6 ps with 2 buffers (RSZ-0064). After the
+       incremental reroutes: WNS -70.8 ps, worst hold -50.6 ps, 69,177 instances
+   * - Detailed route (``5_3_route``)
+     - 79 minutes at 10 threads (peak 27.5 GB): 29,673 markers after the first iteration, 5,123, 4,201,
+       156, 6, 4, 4, then none. No antenna finding (the kit's LEF has no antenna rules)
+   * - Extracted, the flow's constraints (``5_4_eco_before``)
+     - WNS -48.0 ps (``contexts.state[871]_reg``), TNS -593.2 ps; worst hold -52.2 ps
+       (``contexts.octet_free[37]_reg``), then -40.1 ps and about -11 ps at response inputs. Pass 5 at
+       this point: -125.7 ps, -14.0 ns, -13.1 ps
+   * - Final (``6_final``)
+     - 101,013 fill and decap cells; HB delay cells by role: 2,547, every one ``hold`` (pass 5 also had
+       40 ``wire`` and 11 ``load_slew``). 1,396 pin shapes drawn on their metal in the GDS
+
+Own checks on the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Pass 6
+     - Pass 5
+   * - Clock, slow corner
+     - FAIL: insertion 372.7 ps (limit 350), skew 151.9 ps (limit 80), from ``contexts.state[649]_reg``
+       (220.9 ps) to ``responses.arrive_data[63]_reg`` (372.7 ps)
+     - FAIL: insertion 296.1 ps, skew 81.1 ps
+   * - Clock, fast corner
+     - FAIL: insertion 309.4 ps, skew 150.8 ps
+     - PASS: 222.8 ps, 68.2 ps
+   * - SLVT share
+     - PASS: 3.95% (2,543 of 64,422 cells)
+     - PASS: 2.25%
+   * - Utilization
+     - PASS: 62.30% at ``6_final`` (bound 70%)
+     - PASS: 60.8%
+   * - Chains
+     - PASS: 624 and 625 flops, 0.16%
+     - PASS
+   * - Scan shift, MBIST through the TAP
+     - PASS, PASS
+     - PASS, PASS
+
+The latest sinks are now the response registers along the north edge, 76 ps later than pass 5's latest.
+The tree stage's estimate put every sink within 269.5 ps, so the branch to the north edge grew by about
+100 ps in routing, where the response pins, their input buffers and the hold buffers on the response
+inputs crowd the edge. That is the specification's first known risk. With 152 ps of skew, the worst hold
+misses (``contexts.octet_free``, whose paths are also setup-critical) could not be repaired at global
+route without breaking setup.
+
+Sign-off run on pass 6
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff BUILD=build/p6 ECO_ROUNDS=0 SIGNOFF_OUT=build/signoff/p6`` ran the full sign-off with
+``--record`` beside the own checks and the views (excerpts in ``excerpts/pass6_signoff.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - Pass
+     - lock, design, size, structure, placement, grid, coverage, bench, parasitics, corners, crossings,
+       power, gatesim, ir (VDD 2.31%, VSS 1.77%), macros, rtl, equiv, mutants
+   * - Open
+     - slack: setup -48.0 ps at SS (40 endpoints, -0.59 ns); hold -52.2 ps at FF (44 endpoints), -19.0 ps at
+       TT, -5.8 ps at SS (``scan_in[8]``). electrical: 128 slew pins at SS (worst 866 ps), 90 at TT, 82 at
+       FF; 2 capacitance pins
+   * - Fail
+     - lvs (``gds/wires``: 8 wires or vias of the database missing from the GDS on M2), drc (M2.S.6 415,
+       M3.S.6 2,030, V1.M2.EN.2 17,786, V1.S.3 20), routing (corner spacing on M2 to M7)
+
+The last three have one cause. The routed database (``5_3_route``) holds 122,005 patch shapes (``RECT`` in
+its DEF), and the database that the ECO stage wrote holds none: the stage extracted the wires and then wrote
+the database, and extraction reorders the wires and drops the patches. Pass 5's ECO stage wrote its
+database before extracting, so its layout kept them. ``flow/eco.tcl`` now writes each database before
+extraction, and with no round it hands the routed database on unchanged. Pass 6's routed layout passed
+through the fixed stage, the final stage and the GDS stream in ``build/p6fix`` and then through
+``signoff run --only lvs,drc,routing --out build/signoff/p6fix``: lvs passes (7 of 7 items).
+
+Own checks and views: check-bumps, SLVT share, utilization, chains, scan shift (364,477 checks, 1,386
+lockups), MBIST through the TAP (19,894 cycles) and the four-state reset pass; the clock check fails (above).
+``make views`` built every view, and ``make check-views`` passes the GDS, LEF, Liberty (SS, TT and FF, every
+arc within 5 ps or 2%), scan and func, capture and mbist SDC checks; the shift SDC check fails on 4,839
+endpoints that OpenSTA leaves untimed behind clock gates whose SE is held at 1.
+
+ECO round on pass 6's routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Beside the sign-off run, one ECO round ran on pass 6's routed database at 4 threads (``build/p6eco1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round 1
+     - Before (extracted)
+     - After repair (estimated for new nets)
+   * - Setup, SS
+     - -48.0 ps
+     - +5.3 ps (21 cells resized, 1 buffer, 9 pin swaps)
+   * - Hold, FF
+     - -52.2 ps
+     - -9.2 ps (108 hold buffers, RSZ-0064)
+   * - Slew
+     - 112 nets over
+     - 56 buffers on 110 nets, 7 cells resized
+   * - Nets touched, guides
+     - 
+     - 426 nets; 65,700 of 66,126 nets on their earlier guides
+
+Its route of the whole design was still running at landing, so the extracted figures after the round are not
+on record.

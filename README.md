@@ -6,18 +6,20 @@ memory, reads the bucket's 64-byte lines through the NIC's RDMA engine with up t
 compares the key with the four slots of every line, follows the chain and streams (probe row ID, build
 row ID) pairs to the DMA writer. It is one flat ASAP7 block on a 943 ps core clock with ten SRAM macros.
 
-![Routed layout of pass 5, GDS](runs/layout_gds.png)
+![Routed layout of pass 6, GDS](runs/layout_gds.png)
 
-The RTL is frozen (below), passes its self-checking testbench, mutants and coverage, and the flow carries it
-from RTL to GDS. It is **not signed off**. Pass 5 (`runs/first_full_pass.rst`) is the current layout: the
-full `signoff run signoff/hjp.toml --record` on it passes lock, design, size, structure, placement, grid,
-bench, equiv, coverage, lvs, crossings, parasitics, corners, power, macros, gatesim, rtl, mutants,
-constrained, exceptions, sdc, goals and drc, and every item of clocks, ir and routing. Two checks stay open:
-slack (setup -147.8 ps at 50 endpoints, hold -13.6 ps at 6) and electrical (49 slew pins at the slow
-corner, one capacitance pin). Of the own checks, SLVT share, utilization, chains, scan shift, MBIST through
-the TAP and the four-state reset pass on the routed netlist; clock skew misses by 1.1 ps at the slow corner
-(81.1 ps against 80). The picture is pass 5's GDS, every layer in KLayout's default colours
-(`make gds-picture`).
+**The block is not signed off.** Pass 6 (`runs/closure.rst`) is the current layout: the RTL changed once
+after freeze (below), and the flow of commit 06cee9b carried it from synthesis to GDS in `build/p6`, with
+no ECO round (`ECO_ROUNDS=0`). The full `signoff run signoff/hjp.toml --record` on it passes lock, design,
+size, structure, placement, grid, coverage, bench, parasitics, corners, crossings, power, gatesim, ir,
+macros, rtl, equiv and mutants. It fails slack (setup -48.0 ps at 40 endpoints; hold -52.2 ps at FF at 44),
+electrical (128 slew pins at the slow corner, worst 866 ps; 2 capacitance pins), and lvs, drc and routing.
+The last three failed because the ECO stage wrote its database after extraction, which drops the router's
+patch shapes: with the database written before extraction (the flow now does so) the same layout passes
+lvs, as a partial run shows (`runs/closure.rst`). Of the own checks, SLVT share, utilization, chains, scan
+shift, MBIST through the TAP and the four-state reset pass; the clock check fails (skew 151.9 ps, insertion
+372.7 ps at the slow corner). The picture is pass 6's GDS (`make gds-picture`), every layer in KLayout's
+default colours, text hidden.
 
 ## RTL freeze
 
@@ -40,57 +42,63 @@ and new register blocks matched on 50,154 random reads. The first timing-driven 
 
 ## Targets and results
 
-Each row names the run that gave its figure; the RTL is that of commit 13a03ef in every row. "Pass 5" is
-the full `signoff run signoff/hjp.toml --record --out build/signoff/hjp -j 8` on the final layout of the
-flow of commit 1d164a7 (`runs/first_full_pass.rst`, `runs/excerpts/pass5_signoff.txt`), and "own checks"
-the project's scripts on the same layout.
+Each row names the run that gave its figure. "Pass 6" is the full `signoff run signoff/hjp.toml --record
+--out build/signoff/p6 -j 8` (by `make signoff BUILD=build/p6 ECO_ROUNDS=0`) on the final layout of the flow
+of commit 06cee9b with the RTL of commit 6c71bd2 (`runs/closure.rst`, `runs/excerpts/pass6_signoff.txt`),
+and "own checks" the project's scripts on the same layout.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Sustained probe rate (`bench_lines_per_cycle`) | at least 0.8 lines per cycle | 0.824 | pass 5, sign-off bench `test=workload` |
-| Response pin to hop request pin (`bench_hop_cycles`) | at most 6 cycles | 4 | pass 5, `test=latency` |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30 (one more proved equivalent), 19 of 20 | pass 5 |
-| Line and branch coverage | 90% each | 99.78% of lines (909 of 911), 99.56% of branches (449 of 451) | pass 5 |
-| Gate-level bench on the final netlist | passes | passes (24 runs) | pass 5 |
-| Placed setup slack, func, slow corner, ideal clocks | within 5% of 943 ps (-47 ps) | -54.6 ps (missed; pass 4: -40.2 ps), met after the tree's repair (+5.3 ps) | pass 5, `4_place` and `5_1_cts` reports |
-| Setup and hold in every mode, SS, TT and FF, with OCV | no negative slack | setup -147.8 ps at SS in func, capture and mbist (50 endpoints, -1.89 ns in all; TT and FF pass); hold -13.6 ps at FF (6 endpoints); shift passes setup | pass 5 |
-| Slew, capacitance | Liberty's limits | 49 pins over 320 ps at SS (worst 579 ps), 9 at TT, 7 at FF; 1 pin at 29.86 fF against 23.04 | pass 5 |
-| Clock-pin slew, port registers near the mean arrival | sign-off's clocks check | passes: clock-pin slew 53.8 ps at TT (limit 60); port registers within 35.9 ps of the mean at SS, 31.5 ps at FF (limit 47.15) | pass 5 |
-| Insertion delay from the corner pin, every `clk` sink, each corner | at most 350 ps | 296.1 ps slow, 222.8 ps fast | own clock check, pass 5 |
-| Clock skew over every `clk` sink, each corner | at most 80 ps | 81.1 ps slow (missed by 1.1 ps), 68.2 ps fast | same |
-| Longest scan chain over the shortest | at most 2% | 0.16% (616 and 615 flops, 16 chains, one lockup latch) | `make check-chains`, pass 5 |
-| Scan shift through every chain | passes | passes, 315,921 checks | `make scan-shift-final`, pass 5 |
-| Four-state reset simulation | no control output unknown | passes on the RTL and on the routed netlist (124,414 samples) | `make reset-x`, `make reset-x-final`, pass 5 |
-| MBIST through the TAP on every macro | within 50,000 core cycles on the routed netlist | passes in 19,894 cycles | `make mbist-tap-final`, pass 5 |
-| SLVT share of cells | at most 25% | 2.25% (1,417 of 62,992 logic cells) | `make check-slvt`, pass 5 |
+| Sustained probe rate (`bench_lines_per_cycle`) | at least 0.8 lines per cycle | 0.824 | sign-off bench `test=workload` on the RTL of 6c71bd2 (`build/signoff/rtl_d3`); pass 6's bench passes |
+| Response pin to hop request pin (`bench_hop_cycles`) | at most 6 cycles | 4 | `test=latency`, same run |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 19 of 20 | same run; pass 6's mutants check passes |
+| Line and branch coverage | 90% each | 99.79% of lines, 99.57% of branches | RTL of 6c71bd2 (`build/signoff/rtl_d3`); pass 6 passes |
+| Gate-level bench on the final netlist | passes | passes (24 runs) | pass 6 |
+| Placed setup slack, func, slow corner, ideal clocks | within 5% of 943 ps (-47 ps) | -13.5 ps (pass 5: -54.6 ps), +4.9 ps after the tree's repair | pass 6, `4_place` and `5_1_cts` reports |
+| Setup and hold in every mode, SS, TT and FF, with OCV | no negative slack | setup -48.0 ps at SS (40 endpoints, -0.59 ns in all); hold -52.2 ps at FF (44 endpoints, -0.30 ns), -19.0 ps at TT (2), -5.8 ps at SS (1, `scan_in[8]`); no ECO round ran | pass 6 |
+| Slew, capacitance | Liberty's limits | 128 pins over 320 ps at SS (worst 866 ps), 90 at TT, 82 at FF; 2 capacitance pins (worst 54.31 fF against 46.08) | pass 6 |
+| Insertion delay from the corner pin, every `clk` sink, each corner | at most 350 ps | 372.7 ps slow (missed), 309.4 ps fast | own clock check, pass 6 |
+| Clock skew over every `clk` sink, each corner | at most 80 ps (60 planned) | 151.9 ps slow, 150.8 ps fast (missed; pass 5: 81.1 and 68.2 ps) | same |
+| Longest scan chain over the shortest | at most 2% | 0.16% (625 and 624 flops, 16 chains, 1,386 lockup latches) | `make check-chains`, pass 6 |
+| Scan shift through every chain | passes | passes, 364,477 checks | `make scan-shift-final`, pass 6 |
+| Four-state reset simulation | no control output unknown | passes on the RTL and on the routed netlist | `make reset-x`, `make reset-x-final`, pass 6 |
+| MBIST through the TAP on every macro | within 50,000 core cycles on the routed netlist | passes in 19,894 cycles | `make mbist-tap-final`, pass 6 |
+| SLVT share of cells | at most 25% | 3.95% (2,543 of 64,422 cells) | `make check-slvt`, pass 6 |
 | Starting utilization | 54% | 54.0% | floorplan |
-| Outline | about 1.4:1, long edges north and south | core 208.386 x 149.040 um, die 212.706 x 153.360 um, fixed at RTL freeze | floorplan |
-| Placed instances | about 50,000 (estimate) | 67,747 in the final database before fill, of which 2,660 hold buffers; 62,992 placed cells and 9,280 um2 by sign-off's count, 60.8% utilization | pass 5 |
-| Global-route overflow | none | none (27.3% of resources) | pass 5 |
-| Routing and DRC | no marker | no router marker, open or short; the deck passes | pass 5 |
-| Workload power | | 84.97 mW (53.88 mW of it in the SRAMs, by sign-off's count) | pass 5 |
-| Static IR drop at workload power | at most 2.4% | VDD 1.38% (9.66 mV), VSS 1.76% (12.3 mV) | pass 5 |
+| Outline | about 1.4:1, long edges north and south; die at most 32,621 um2 | core 208.386 x 149.040 um, die 212.706 x 153.360 um (32,620.6 um2), fixed at RTL freeze | floorplan |
+| Placed instances | about 50,000 (estimate) | 69,177 before fill (2,547 HB hold buffers, 1,386 lockup latches); 62.3% utilization | pass 6 |
+| Global-route overflow | none | none (28.51% of resources) | pass 6 |
+| Routing and DRC | no marker | no router marker; the deck and the routing check fail on the patch shapes that the ECO stage's database lost (fixed in the flow, not rerun in full) | pass 6 |
+| Static IR drop at workload power | at most 2.4% | VDD 2.31% (16.2 mV), VSS 1.77% (12.4 mV) | pass 6 |
 
 ## Open items and known weaknesses
 
-Each has a row in `signoff/pending`; the figures are pass 5's.
+Each has a row in `signoff/pending`; the figures are pass 6's.
 
-- **Setup and hold.** The final layout misses setup by up to 147.8 ps at SS (50 functional endpoints,
-  -1.89 ns in all) and hold by up to 13.6 ps at FF (6 endpoints, the worst an SRAM write-data input). The worst path,
-  `context_digits` to `contexts.read_epoch`, runs through `wire24883`, an `HB1xp67` delay cell that
-  `repair_design` placed as a repeater on a 29.9 fF wire (183 ps, and 239 ps in the gate after it).
-- **HB delay cells as repeaters.** The flow frees the HB delay cells for hold repair, and `repair_design`
-  then takes `HB1xp67` as its smallest buffer: 40 `wire*` repeaters and 11 `load_slew*` buffers in the final
-  database. They give the worst setup path and the one capacitance miss. The fix is to free them only
-  around `repair_timing -hold`; it needs a flow run from the tree, not yet made.
-- **Slew after routing.** 49 pins over 320 ps at SS (203 in pass 4), with the 20% slew margin now in
-  `repair_design`; part of them lie behind the HB repeaters.
-- **ECO reroute.** The ECO's incremental reroute failed in pass 4 on the router's connectivity check
-  (11,812 nets whose guides missed a pin), so the ECO clears every signal wire and routes the design again
-  (66 minutes of detailed route at 12 threads). In pass 5 that cut the setup TNS from -14.0 ns to -1.9 ns,
-  but the new routes made the worst path 22 ps worse than before the ECO (-125.7 ps).
-- **Clock skew.** 81.1 ps at the slow corner against the 80 ps target, from `contexts.entry_value` (214.9 ps)
-  to `refetch.group_epoch` (296.1 ps); 68.2 ps at the fast corner passes.
+- **Setup and hold.** Setup misses by up to 48.0 ps at SS (`contexts.free_valid[0]_reg` to
+  `contexts.state[871]_reg`, 40 endpoints) and hold by up to 52.2 ps at FF (`contexts.state[593]_reg` to
+  `contexts.octet_free[37]_reg`, 44 endpoints). No ECO round ran in pass 6: one round routes the whole design
+  again (about 80 minutes). On pass 6's routed database an ECO round's repair took setup to +5.3 ps and hold
+  to -9.2 ps with 108 hold buffers before its route, which was still running at landing.
+- **Clock skew and insertion.** 151.9 ps of skew and 372.7 ps of insertion at the slow corner. The tree
+  stage estimates 60.2 ps and 269.5 ps; the branch to the north-edge response registers grows by about
+  100 ps once routed, and the gated refetch registers behind split gates run latest, as in pass 5. The
+  skew is also the cause of the worst hold misses. A leaf balance by delay buffers was tried and taken out
+  (`runs/closure.rst`).
+- **Slew and capacitance.** 128 pins over 320 ps at SS (worst 866 ps), 2 capacitance pins. The global-route
+  repair runs with a 20% slew margin, and without an ECO round nothing repairs the routed wires.
+- **Lost patch shapes (fixed, not rerun in full).** The ECO stage wrote its database after extraction,
+  which drops the router's patch shapes (122,005 RECT patches in the routed DEF, none after). The deck then
+  found 17,786 V1 enclosure and 2,465 corner spacing markers, and lvs and the routing check failed. The flow
+  now writes the database before extraction; on the same layout so written, lvs passes (`runs/closure.rst`).
+- **ECO reroute.** The router does not take an incremental job on a routed database here (over a million
+  markers on untouched nets in two trials), so an ECO round routes every net again, each untouched net on the
+  guides of its earlier route, and the clock nets with them.
+- **Shift-mode SDC view.** OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so the
+  view's check counts 4,839 unconstrained endpoints in shift mode; sign-off's own timing of shift has none.
+- **Lockup latches.** The rule picks 1,385 links (of 9,971), about 300 um2 of latches. It rests on the
+  smallest link budget and a 99th-percentile margin, so a few links that it skips can still miss hold after
+  routing; hold repair covers them.
 - **Mutant survivors** (sign-off's draw on the final bench): a per-context skip bit of one context, the
   SRAM pattern check's reset value (cleared when a run starts, so unseen at the ports), a chip enable stuck
   at 1 (extra reads never used) and one arm of the parking room count (a parked line waits longer).
@@ -101,6 +109,28 @@ Each has a row in `signoff/pending`; the figures are pass 5's.
 - **Unscanned flops**: the TAP (asynchronous reset) and the reset synchronizers' first stages, 78 flops,
   stay out of the chains, as the specification's test section says.
 
+## Release 1.0
+
+Not made yet. The release is a `make signoff` from a clean checkout with `build/` empty, then `signoff run
+signoff/hjp.toml --release` on the same build, both recorded in `runs/`. Pass 6 was built from synthesis
+in `build/p6` rather than from an empty `build/`, ran no ECO round, and its layout lost the router's patch
+shapes in the ECO stage (now fixed), so it is not the release build.
+
+## Hand-off views
+
+`make views` writes the views of the final database into `build/hjp/views/`, and `make check-views` reads
+each one back in a consumer. `make signoff` runs both. None is committed.
+
+| View | Files | Made by |
+|---|---|---|
+| GDS | `hjp.gds` with `hjp.gds.sha256`, the file that sign-off judged, each pin shape drawn on its metal | `scripts/stream_gds.sh` |
+| LEF abstract | `hjp.lef`: the die's size, pins on M4 and M5 at their places, M1 to M7 obstructed, the M8 and M9 straps as VDD and VSS pins | `flow/handoff_abstract.tcl` |
+| Liberty timing model | `hjp_SS.lib`, `hjp_TT.lib`, `hjp_FF.lib`, func mode, each from a session with only that corner's libraries; the SRAM arcs rest on typical-only models | `flow/handoff_timing.tcl` |
+| Netlist | `hjp.v` without fill, decap or tap cells, and `hjp_pg.v` with supply pins for LVS | `flow/handoff_parasitics.tcl`, `flow/final.tcl` |
+| SPEF | `hjp.spef`: the kit has one set of extraction rules, so one SPEF serves every corner | `flow/handoff_parasitics.tcl` |
+| SDC | `hjp_func.sdc`, `hjp_shift.sdc`, `hjp_capture.sdc`, `hjp_mbist.sdc`, each self-contained | `flow/handoff_sdc.tcl` |
+| Scan description | `hjp.stil` (STIL ScanStructures) and `hjp_scan.def` (DEF SCANCHAINS): the 16 chains with their lockup latches | `scripts/handoff_stil.tcl` |
+
 ## Documents
 
 | Document | Contents |
@@ -108,6 +138,8 @@ Each has a row in `signoff/pending`; the figures are pass 5's.
 | `doc/specification.rst` | The design, its sizes and margins, floorplan, clocking, test |
 | `doc/interface.rst` | Ports, formats, registers, TAP and MBIST, resets, and what happens where requests meet |
 | `doc/design_review.rst` | The review findings, their fixes and the runs that cover them |
+| `doc/integration.rst` | Integration notes: outline and pins, clock entry and insertion delay, port budgets, resets, power, keep-outs, test hook-up |
+| `doc/test.rst` | Test description: chains, shift and capture, TAP instructions, the MBIST sequence and which simulation covers each |
 | `model/README.rst` | The reference model and the protocol models |
 | `runs/` | The run table and a record of each run that decided something |
 
@@ -134,9 +166,11 @@ as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run signoff/hjp.toml --only lock,design,bench,mutants`, the reference model's self-test, the reset X simulation, the flow through global placement with its checks and the floorplan check, and `signoff run --early` on the placed database (about 11 minutes) |
+| `make ci` | The test command: `signoff run signoff/hjp.toml --only lock,design,bench,mutants,coverage`, the reference model's self-test, the reset X simulation, the flow through global placement with its checks and the floorplan check, and `signoff run --early` on the placed database (about 11 minutes) |
 | `make` | RTL to GDS in `build/hjp/`: synthesis, floorplan, scan flops, power grid, placement, scan stitching, clock tree and repair, global route and repair, detailed route, ECO against extracted parasitics, fill, netlists, DEF and GDS; a stage reruns only when the contents of what it reads change |
-| `make signoff` | `make`, then the full `signoff run signoff/hjp.toml` and the own checks below; it fails if any of them fails |
+| `make signoff` | `make`, then the full `signoff run signoff/hjp.toml --record` on the build's netlist and layout (it writes `runs/signoff.csv`), with the own checks below and the hand-off views and their checks beside it; it fails if any of them fails |
+| `make views` | The hand-off views of the final database in `build/hjp/views/` (next section) |
+| `make check-views` | A consumer check of each view: LEF against GDS and DEF, Liberty arcs against flat timing at the ports, each SDC read alone, the chains traced in the netlist |
 | `make own-checks` | Clock insertion and skew over every `clk` sink at each corner, SLVT share, utilization by stage, scan chains traced against the chain file (`CHECK_DB`, default the final database) |
 | `make scan-shift-final mbist-tap-final reset-x-final` | Gate-level scan shift through every chain, MBIST through the TAP, and the four-state reset simulation, on a database (`GLS_DB`, default the final one) |
 | `make check-bumps`, `make bumps` | Compare or copy the bump feed points that the power grid writes and the sign-off configuration reads |
