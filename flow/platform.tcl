@@ -33,3 +33,19 @@ proc cell_libs {flavour corner} {
 
 # Fractional drives congest pins; DFFHQx4 has no scan twin
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+
+# The hand-off netlist with the slow corner's libraries, for the stand-alone
+# timer's view checks
+proc read_slow_netlist {verilog} {
+  suppress_msg 1212
+  foreach flavour $::vt_flavours {
+    foreach lib [cell_libs $flavour SS] {
+      read_liberty $lib
+    }
+  }
+  foreach lib $::macro_libs {
+    read_liberty $lib
+  }
+  read_verilog $verilog
+  link_design hjp
+}

@@ -89,17 +89,7 @@ if {![file exists $def]} {
 }
 
 # Netlist
-suppress_msg 1212
-foreach flavour $vt_flavours {
-  foreach lib [cell_libs $flavour SS] {
-    read_liberty $lib
-  }
-}
-foreach lib $macro_libs {
-  read_liberty $lib
-}
-read_verilog $views/hjp.v
-link_design hjp
+read_slow_netlist $views/hjp.v
 
 proc plain {object} {
   return [string map {\\ {}} [get_full_name $object]]

@@ -14,18 +14,8 @@ proc result {ok message} {
   }
 }
 
-# Output-pin timing groups in the kit's Liberty
-suppress_msg 1212
-foreach flavour $vt_flavours {
-  foreach lib [cell_libs $flavour SS] {
-    read_liberty $lib
-  }
-}
-foreach lib $macro_libs {
-  read_liberty $lib
-}
-read_verilog $views/hjp.v
-link_design hjp
+# Netlist
+read_slow_netlist $views/hjp.v
 
 # Text: numbers only, nothing sourced
 set handle [open $sdc]
