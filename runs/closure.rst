@@ -238,15 +238,18 @@ Sign-off run on pass 6
 
    * - Result
      - Checks
-   * - Pass
-     - lock, design, size, structure, placement, grid, coverage, bench, parasitics, corners, crossings,
-       power, gatesim, ir (VDD 2.31%, VSS 1.77%), macros, rtl, equiv, mutants
+   * - Pass (22)
+     - lock, design, size, structure, placement, grid, coverage, bench (0.824 lines per cycle, 4 hop
+       cycles), parasitics, corners, crossings, power (87.0 mW), gatesim, ir (VDD 2.31%, VSS 1.77%), macros,
+       rtl, equiv, mutants, exceptions, constrained, sdc, goals
    * - Open
      - slack: setup -48.0 ps at SS (40 endpoints, -0.59 ns); hold -52.2 ps at FF (44 endpoints), -19.0 ps at
        TT, -5.8 ps at SS (``scan_in[8]``). electrical: 128 slew pins at SS (worst 866 ps), 90 at TT, 82 at
        FF; 2 capacitance pins
    * - Fail
-     - lvs (``gds/wires``: 8 wires or vias of the database missing from the GDS on M2), drc (M2.S.6 415,
+     - clocks: port registers up to 100.8 ps off the mean arrival at SS (limit 47.15 ps, 164 of 1,634),
+       clock-pin slew 96.3 ps at TT (limit 60), both at ``responses.arrive_data[63]_reg`` on the north edge.
+       lvs (``gds/wires``: 8 wires or vias of the database missing from the GDS on M2), drc (M2.S.6 415,
        M3.S.6 2,030, V1.M2.EN.2 17,786, V1.S.3 20), routing (corner spacing on M2 to M7)
 
 The last three have one cause. The routed database (``5_3_route``) holds 122,005 patch shapes (``RECT`` in
@@ -255,7 +258,8 @@ the database, and extraction reorders the wires and drops the patches. Pass 5's 
 database before extracting, so its layout kept them. ``flow/eco.tcl`` now writes each database before
 extraction, and with no round it hands the routed database on unchanged. Pass 6's routed layout passed
 through the fixed stage, the final stage and the GDS stream in ``build/p6fix`` and then through
-``signoff run --only lvs,drc,routing --out build/signoff/p6fix``: lvs passes (7 of 7 items).
+``signoff run --only lvs,drc,routing --out build/signoff/p6fix``: lvs passes (7 of 7 items) and routing
+passes (5 of 5).
 
 Own checks and views: check-bumps, SLVT share, utilization, chains, scan shift (364,477 checks, 1,386
 lockups), MBIST through the TAP (19,894 cycles) and the four-state reset pass; the clock check fails (above).

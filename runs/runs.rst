@@ -172,8 +172,9 @@ pass 4, whose figures are from extracted parasitics of the routed layout.
    * - Pass 6: RTL after freeze, HB cells for hold only, repaired global routes kept with measured margins,
        lockup latches by skew, ECO stage on the earlier guides; no ECO round (``ECO_ROUNDS=0``)
      - RTL of 6c71bd2, flow of 06cee9b
-     - GDS; full sign-off run with ``--record`` (``build/signoff/p6``): 18 checks pass, slack and electrical
-       open, lvs, drc and routing fail on the patch shapes that the ECO stage's database lost
+     - GDS; full sign-off run with ``--record`` (``build/signoff/p6``): 22 checks pass, slack and electrical
+       open, clocks fails at the north-edge response registers, lvs, drc and routing fail on the patch
+       shapes that the ECO stage's database lost
      - -48.0 (sign-off, func SS); -13.5 placed, ideal clocks
      - -0.59 (40 endpoints)
      - -52.2 (sign-off, FF)
@@ -189,7 +190,7 @@ pass 4, whose figures are from extracted parasitics of the routed layout.
      - 
      - 
      - 
-     - lvs passes; drc and routing in ``closure.rst``
+     - lvs and routing pass; drc in ``closure.rst``
      - 69,177
      - 
      - `closure.rst`

@@ -1,16 +1,16 @@
 name,figure,value
 hjp,bench_hop_cycles,4
 hjp,bench_lines_per_cycle,0.824
-hjp,cell_area_um2,9279.63
+hjp,cell_area_um2,9759.79
 hjp,core_area_um2,31057.8
 hjp,die_area_um2,32620.6
-hjp,excepted_endpoints,9800
+hjp,excepted_endpoints,10140
 hjp,exceptions,30
-hjp,hold_slack_ns,-0.013568
+hjp,hold_slack_ns,-0.052184
 hjp,max_delays_ns,0.943
 hjp,period_ns,0.943
-hjp,power_mw,84.9703
-hjp,setup_slack_ns,-0.147813
-hjp,synth_cells,53105
-hjp,timed_endpoints,88350
-hjp,wire_length_um,595323
+hjp,power_mw,87.0151
+hjp,setup_slack_ns,-0.048023
+hjp,synth_cells,53603
+hjp,timed_endpoints,94932
+hjp,wire_length_um,626515

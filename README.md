@@ -12,8 +12,10 @@ row ID) pairs to the DMA writer. It is one flat ASAP7 block on a 943 ps core clo
 after freeze (below), and the flow of commit 06cee9b carried it from synthesis to GDS in `build/p6`, with
 no ECO round (`ECO_ROUNDS=0`). The full `signoff run signoff/hjp.toml --record` on it passes lock, design,
 size, structure, placement, grid, coverage, bench, parasitics, corners, crossings, power, gatesim, ir,
-macros, rtl, equiv and mutants. It fails slack (setup -48.0 ps at 40 endpoints; hold -52.2 ps at FF at 44),
-electrical (128 slew pins at the slow corner, worst 866 ps; 2 capacitance pins), and lvs, drc and routing.
+macros, rtl, equiv, mutants, exceptions, constrained, sdc and goals (22 checks). It leaves slack open (setup -48.0 ps at 40 endpoints; hold -52.2
+ps at FF at 44) and electrical (128 slew pins at the slow corner, worst 866 ps; 2 capacitance pins), and
+fails clocks (port registers up to 100.8 ps off the mean arrival, clock-pin slew 96.3 ps at TT, both at the
+north-edge response registers), lvs, drc and routing.
 The last three failed because the ECO stage wrote its database after extraction, which drops the router's
 patch shapes: with the database written before extraction (the flow now does so) the same layout passes
 lvs, as a partial run shows (`runs/closure.rst`). Of the own checks, SLVT share, utilization, chains, scan
@@ -69,6 +71,8 @@ and "own checks" the project's scripts on the same layout.
 | Placed instances | about 50,000 (estimate) | 69,177 before fill (2,547 HB hold buffers, 1,386 lockup latches); 62.3% utilization | pass 6 |
 | Global-route overflow | none | none (28.51% of resources) | pass 6 |
 | Routing and DRC | no marker | no router marker; the deck and the routing check fail on the patch shapes that the ECO stage's database lost (fixed in the flow, not rerun in full) | pass 6 |
+| Clock-pin slew, port registers near the mean arrival | sign-off's clocks check | fails: port registers up to 100.8 ps off the mean at SS (limit 47.15, 164 of 1,634), clock-pin slew 96.3 ps at TT (limit 60), both at `responses.arrive_data` | pass 6 |
+| Workload power | | 87.0 mW (sign-off's count; the SRAMs' share rests on typical-only models) | pass 6 |
 | Static IR drop at workload power | at most 2.4% | VDD 2.31% (16.2 mV), VSS 1.77% (12.4 mV) | pass 6 |
 
 ## Open items and known weaknesses
@@ -166,7 +170,7 @@ as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run signoff/hjp.toml --only lock,design,bench,mutants,coverage`, the reference model's self-test, the reset X simulation, the flow through global placement with its checks and the floorplan check, and `signoff run --early` on the placed database (about 11 minutes) |
+| `make ci` | The test command: `signoff run signoff/hjp.toml --only lock,design,bench,mutants,coverage`, the reference model's self-test, the reset X simulation, the flow through global placement with its checks and the floorplan check, and `signoff run --early` on the placed database (about 15 minutes) |
 | `make` | RTL to GDS in `build/hjp/`: synthesis, floorplan, scan flops, power grid, placement, scan stitching, clock tree and repair, global route and repair, detailed route, ECO against extracted parasitics, fill, netlists, DEF and GDS; a stage reruns only when the contents of what it reads change |
 | `make signoff` | `make`, then the full `signoff run signoff/hjp.toml --record` on the build's netlist and layout (it writes `runs/signoff.csv`), with the own checks below and the hand-off views and their checks beside it; it fails if any of them fails |
 | `make views` | The hand-off views of the final database in `build/hjp/views/` (next section) |
