@@ -258,8 +258,8 @@ the database, and extraction reorders the wires and drops the patches. Pass 5's 
 database before extracting, so its layout kept them. ``flow/eco.tcl`` now writes each database before
 extraction, and with no round it hands the routed database on unchanged. Pass 6's routed layout passed
 through the fixed stage, the final stage and the GDS stream in ``build/p6fix`` and then through
-``signoff run --only lvs,drc,routing --out build/signoff/p6fix``: lvs passes (7 of 7 items) and routing
-passes (5 of 5).
+``signoff run --only lvs,drc,routing --out build/signoff/p6fix``: lvs (7 of 7 items), routing (5 of 5) and drc
+(3 of 3 judged items on the sampled windows) all pass.
 
 Own checks and views: check-bumps, SLVT share, utilization, chains, scan shift (364,477 checks, 1,386
 lockups), MBIST through the TAP (19,894 cycles) and the four-state reset pass; the clock check fails (above).

@@ -190,7 +190,7 @@ pass 4, whose figures are from extracted parasitics of the routed layout.
      - 
      - 
      - 
-     - lvs and routing pass; drc in ``closure.rst``
+     - lvs, routing and drc pass
      - 69,177
      - 
      - `closure.rst`

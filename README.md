@@ -18,7 +18,7 @@ fails clocks (port registers up to 100.8 ps off the mean arrival, clock-pin slew
 north-edge response registers), lvs, drc and routing.
 The last three failed because the ECO stage wrote its database after extraction, which drops the router's
 patch shapes: with the database written before extraction (the flow now does so) the same layout passes
-lvs, as a partial run shows (`runs/closure.rst`). Of the own checks, SLVT share, utilization, chains, scan
+lvs, drc and routing, as a partial run shows (`runs/closure.rst`). Of the own checks, SLVT share, utilization, chains, scan
 shift, MBIST through the TAP and the four-state reset pass; the clock check fails (skew 151.9 ps, insertion
 372.7 ps at the slow corner). The picture is pass 6's GDS (`make gds-picture`), every layer in KLayout's
 default colours, text hidden.
@@ -94,7 +94,8 @@ Each has a row in `signoff/pending`; the figures are pass 6's.
 - **Lost patch shapes (fixed, not rerun in full).** The ECO stage wrote its database after extraction,
   which drops the router's patch shapes (122,005 RECT patches in the routed DEF, none after). The deck then
   found 17,786 V1 enclosure and 2,465 corner spacing markers, and lvs and the routing check failed. The flow
-  now writes the database before extraction; on the same layout so written, lvs passes (`runs/closure.rst`).
+  now writes the database before extraction; on the same layout so written, lvs, drc and routing pass
+(`runs/closure.rst`).
 - **ECO reroute.** The router does not take an incremental job on a routed database here (over a million
   markers on untouched nets in two trials), so an ECO round routes every net again, each untouched net on the
   guides of its earlier route, and the clock nets with them.
