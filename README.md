@@ -18,8 +18,8 @@ fails clocks (port registers up to 100.8 ps off the mean arrival, clock-pin slew
 north-edge response registers), lvs, drc and routing.
 The last three failed because the ECO stage wrote its database after extraction, which drops the router's
 patch shapes: with the database written before extraction (the flow now does so) the same layout passes
-lvs, drc and routing, as a partial run shows (`runs/closure.rst`). Of the own checks, SLVT share, utilization, chains, scan
-shift, MBIST through the TAP and the four-state reset pass; the clock check fails (skew 151.9 ps, insertion
+lvs, drc and routing, as a partial run shows (`runs/closure.rst`). Of the own checks, SLVT share,
+utilization, chains, scan shift, MBIST through the TAP and the four-state reset pass; the clock check fails (skew 151.9 ps, insertion
 372.7 ps at the slow corner). The picture is pass 6's GDS (`make gds-picture`), every layer in KLayout's
 default colours, text hidden.
 
