@@ -7,9 +7,9 @@ THREADS ?= 8
 PLACE_DENSITY ?= 0.65
 FAST_PLACE ?= 0
 
-# ECO rounds at most, each a repair and a route of the whole design (about an
-# hour); the ECO takes up to two
-ECO_ROUNDS ?= 1
+# ECO rounds at most, each a repair and a detailed route of the nets that the
+# repair touched; the ECO takes up to two
+ECO_ROUNDS ?= 2
 
 # Combinational target: the core period less clock-to-output, setup and uncertainty
 ABC_DELAY_PS ?= 820
@@ -83,7 +83,7 @@ $(BUILD)/5_3_route.hash: $(BUILD)/5_2_grt.odb FORCE
 	$(call stamp,$< flow/route.tcl $(BACKEND),)
 
 $(BUILD)/5_4_eco.hash: $(BUILD)/5_3_route.odb FORCE
-	$(call stamp,$< $(BUILD)/5_2_route.guide flow/eco.tcl flow/stage.tcl $(BACKEND) $(SDC_FILES),$(ECO_ROUNDS))
+	$(call stamp,$< $(BUILD)/5_2_route.guide flow/eco.sh flow/eco.tcl flow/eco_slacks.tcl flow/eco_route.tcl flow/eco_report.tcl flow/extract.tcl scripts/eco_vs_extract.py flow/stage.tcl $(BACKEND) $(SDC_FILES),$(ECO_ROUNDS))
 
 $(BUILD)/6_final.hash: $(BUILD)/5_4_eco.odb FORCE
 	$(call stamp,$< flow/final.tcl $(BACKEND),)
@@ -128,9 +128,8 @@ $(BUILD)/5_3_route.odb: $(BUILD)/5_3_route.hash
 	@grep -E "Total wire length|Total number of vias|violations" $(BUILD)/logs/5_3_route.log | tail -4
 
 $(BUILD)/5_4_eco.odb: $(BUILD)/5_4_eco.hash
-	$(STAGE_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/5_4_eco.log 2>&1 || (tail -20 $(BUILD)/logs/5_4_eco.log; false)
-	@grep -E "^round|Number of violations" $(BUILD)/logs/5_4_eco.log || echo "no ECO round ran"
-	@head -8 $(BUILD)/reports/5_4_eco.txt
+	$(STAGE_ENV) flow/eco.sh > $(BUILD)/logs/5_4_eco.log 2>&1 || (tail -20 $(BUILD)/logs/5_4_eco.log; false)
+	@grep -E "^round|^  the|Number of violations" $(BUILD)/logs/5_4_eco.log || echo "no ECO round ran"
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.hash
 	$(STAGE_ENV) $(OPENROAD) flow/final.tcl > $(BUILD)/logs/6_final.log 2>&1 || (tail -20 $(BUILD)/logs/6_final.log; false)

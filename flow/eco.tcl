@@ -1,21 +1,29 @@
-# ECO on the routed design: electrical, setup and hold repair against the
-# extracted parasitics at both corners, with the clock networks held, then a
-# route of the repaired design on the earlier guides. At most two rounds.
+# ECO round on the routed design, repair session (flow/eco.sh runs the round):
+# electrical, setup and hold repair against the extracted parasitics at both
+# corners, with the clock networks held. Writes the repaired database with the
+# wires of every net that the repair touched removed, and the guides that the
+# router follows: each touched net's from the incremental global route, every
+# other net's from its last detailed route.
 source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] design.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] eco_slacks.tcl]
 
 set build $::env(BUILD_DIR)
-set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build/5_3_route.odb"}]
-set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$build/5_4_eco"}]
-set guides [expr {[info exists ::env(ECO_GUIDES)] ? $::env(ECO_GUIDES) : "$build/5_2_route.guide"}]
-set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+set round $::env(ECO_ROUND)
+set eco_input $::env(ECO_INPUT)
+set eco_spef $::env(ECO_SPEF)
+set guides $::env(ECO_GUIDES)
+set out $::env(ECO_OUT)
 
-# Repair margins in ps against the extracted parasitics, for the new and
-# rerouted nets that the repair could only estimate
-set eco_setup_margin 5
+# Repair margins in ps. Untouched nets keep their routes and their extracted
+# parasitics; only the nets that the repair makes or changes are estimated.
+set eco_setup_margin 10
 set eco_hold_margin 5
+
+# A buffer that splits a net over the slew limit
+set split_buffer BUFx4f_ASAP7_75t_L
 
 # Nets of each clock's network, from its port through buffers, inverters and
 # clock gates to the sinks' clock pins
@@ -130,8 +138,7 @@ proc merge_guides {reference fresh touched out} {
     } elseif {[dict exists $new $name]} {
       set body [dict get $new $name]
     } else {
-      puts "warning: net $name has no guide"
-      continue
+      error "net $name has no guide"
     }
     puts $handle "$name\n(\n$body\n)"
     incr nets
@@ -140,53 +147,246 @@ proc merge_guides {reference fresh touched out} {
   puts "guides: $nets nets, $kept of them on their earlier guides"
 }
 
-# Every signal wire goes and the router lays the design again on the merged
-# guides, so that each untouched net follows the guides of its first route.
-# An incremental detailed route of only the touched nets, tried on pass 5's
-# routed database, marked over a million violations on untouched nets within
-# the first half of its first iteration (runs/closure.rst).
-proc reroute_design {reference round} {
-  global build
-  set fresh $build/5_4_eco_fresh_$round.guide
-  write_guides $fresh
-  merge_guides $reference $fresh $::touched $build/5_4_eco_$round.guide
-  foreach net [$::block getNets] {
-    if {[$net isSpecial]} continue
-    $net clearGuides
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+# Pins over their slew limit at either corner, as the timer reports them
+proc slew_violators {file} {
+  set pins {}
+  foreach scene {slow fast} {
+    report_check_types -max_slew -violators -scenes $scene -digits 1 > $file
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+      if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line - pin]} {
+        if {$pin ni $pins} {
+          lappend pins $pin
+        }
+      }
+    }
+    close $handle
+  }
+  return $pins
+}
+
+proc macro_boxes {} {
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  read_guides $build/5_4_eco_$round.guide
-  detailed_route -output_drc $build/reports/5_4_eco_drc_$round.rpt -droute_end_iter $::route_iterations -verbose 1
-  return $build/5_4_eco_$round.guide
+  return $boxes
 }
+
+# The first macro that the straight line from a to b crosses, or ""
+proc crossed_macro {boxes ax ay bx by} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    for {set step 1} {$step < 64} {incr step} {
+      set x [expr {$ax + ($bx - $ax) * $step / 64.0}]
+      set y [expr {$ay + ($by - $ay) * $step / 64.0}]
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        return $box
+      }
+    }
+  }
+  return ""
+}
+
+# Whether an axis-parallel segment passes through a box's interior
+proc segment_in_box {box x y nx ny} {
+  lassign $box x0 y0 x1 y1
+  return [expr {max($x, $nx) > $x0 && min($x, $nx) < $x1 && max($y, $ny) > $y0 && min($y, $ny) < $y1}]
+}
+
+# Middle of the shortest Manhattan path from a to b that stays out of a
+# macro's box and in the core, as {x y} in database units: either L-shaped
+# path, or round one of the box's four sides 2 um clear of it
+proc detour_middle {box core ax ay bx by} {
+  lassign $box x0 y0 x1 y1
+  lassign $core c0 d0 c1 d1
+  set gap [expr {2 * $::dbu}]
+  set paths [list [list $ax $ay $ax $by $bx $by] [list $ax $ay $bx $ay $bx $by]]
+  if {$y0 - $gap > $d0} {
+    lappend paths [list $ax $ay $ax [expr {$y0 - $gap}] $bx [expr {$y0 - $gap}] $bx $by]
+  }
+  if {$y1 + $gap < $d1} {
+    lappend paths [list $ax $ay $ax [expr {$y1 + $gap}] $bx [expr {$y1 + $gap}] $bx $by]
+  }
+  if {$x0 - $gap > $c0} {
+    lappend paths [list $ax $ay [expr {$x0 - $gap}] $ay [expr {$x0 - $gap}] $by $bx $by]
+  }
+  if {$x1 + $gap < $c1} {
+    lappend paths [list $ax $ay [expr {$x1 + $gap}] $ay [expr {$x1 + $gap}] $by $bx $by]
+  }
+  set best ""
+  foreach corners $paths {
+    set length 0
+    set clear 1
+    foreach {x y} [lrange $corners 0 end-2] {nx ny} [lrange $corners 2 end] {
+      set length [expr {$length + abs($nx - $x) + abs($ny - $y)}]
+      if {[segment_in_box $box $x $y $nx $ny]} {
+        set clear 0
+      }
+    }
+    if {$clear && ($best eq "" || $length < [lindex $best 0])} {
+      set best [list $length $corners]
+    }
+  }
+  if {$best eq ""} {
+    return [list [expr {($ax + $bx) / 2}] [expr {($ay + $by) / 2}]]
+  }
+  lassign $best length corners
+  set remaining [expr {$length / 2.0}]
+  foreach {x y} [lrange $corners 0 end-2] {nx ny} [lrange $corners 2 end] {
+    set piece [expr {abs($nx - $x) + abs($ny - $y)}]
+    if {$piece >= $remaining} {
+      set fraction [expr {$piece > 0 ? $remaining / $piece : 0}]
+      return [list [expr {round($x + ($nx - $x) * $fraction)}] [expr {round($y + ($ny - $y) * $fraction)}]]
+    }
+    set remaining [expr {$remaining - $piece}]
+  }
+  return [lrange $corners end-1 end]
+}
+
+# Each net still over the slew limit once repair_design has run gets a buffer
+# on the way to its far loads. Repair sees these nets' routed wires through
+# the extracted parasitics, but rebuffers them on a Steiner estimate that goes
+# straight across the macro between driver and loads, where the router went
+# round the macro's end: in pass 7 the driver of _36236_ and its loads stood
+# 35 um apart on either side of a context-store bank, and the route was 6.0
+# kohm and 39 fF (runs/closure.rst). The loads beyond a macro take a buffer at
+# the middle of the shortest path round its end; a net that crosses no macro
+# takes one midway to its loads.
+proc split_slew_nets {report} {
+  set boxes [macro_boxes]
+  set core_box [$::block getCoreArea]
+  set core [list [$core_box xMin] [$core_box yMin] [$core_box xMax] [$core_box yMax]]
+  set nets [dict create]
+  foreach name [slew_violators $report] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "no pin $name in the design"
+    }
+    set net [sta::sta_to_db_net [$pin net]]
+    if {[$net isDoNotTouch]} {
+      puts "slew split: [$net getName] is held, left"
+      continue
+    }
+    if {![dict exists $nets [$net getName]]} {
+      dict set nets [$net getName] [$pin net]
+    }
+  }
+  set count 0
+  dict for {name sta_net} $nets {
+    set net [$::block findNet $name]
+    set sta_pins {}
+    foreach pin [get_pins -of_objects $sta_net] {
+      dict set sta_pins [sta::sta_to_db_pin $pin] $pin
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![llength $loads]} {
+      puts "slew split: $name has no cell driver or no load, left"
+      continue
+    }
+    lassign [$driver getAvgXY] - ax ay
+    set far {}
+    set macro ""
+    foreach load $loads {
+      lassign [$load getAvgXY] - bx by
+      set box [crossed_macro $boxes $ax $ay $bx $by]
+      if {$box ne ""} {
+        lappend far $load
+        if {$macro eq ""} {
+          set macro $box
+        }
+      }
+    }
+    if {![llength $far]} {
+      set far $loads
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins {}
+    foreach load $far {
+      lassign [$load getAvgXY] - bx by
+      set sum_x [expr {$sum_x + $bx}]
+      set sum_y [expr {$sum_y + $by}]
+      lappend pins [dict get $sta_pins $load]
+    }
+    set bx [expr {round($sum_x / [llength $far])}]
+    set by [expr {round($sum_y / [llength $far])}]
+    if {$macro ne ""} {
+      lassign [detour_middle $macro $core $ax $ay $bx $by] x y
+    } else {
+      set x [expr {($ax + $bx) / 2}]
+      set y [expr {($ay + $by) / 2}]
+    }
+    set buffer_name "eco_split_$::round\_$count"
+    insert_buffer -buffer_cell $::split_buffer -load_pins $pins \
+      -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+      -buffer_name $buffer_name -net_name "${buffer_name}_net"
+    puts [format "slew split: %s, %d of %d loads %s, buffer at (%.1f, %.1f)" $name [llength $far] [llength $loads] \
+      [expr {$macro ne "" ? "beyond a macro" : "midway"}] [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+    incr count
+  }
+  return $count
+}
+
+# Each input port, clocks aside, whose net reaches a cell other than a buffer
+# takes a buffer beside its pin. The scan inputs are unread in the RTL, so the
+# placement stage's port buffering passes them by, and the stitcher then joins
+# each to its chain's first flop: in pass 7, 12 of the 16 got a hold buffer
+# and the other 4 met their flops' scan input with nothing between (sign-off's
+# port_buffers item). Returns the number of buffers inserted.
+proc buffer_bare_inputs {master clocks} {
+  set count 0
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clocks} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+    insert_buffer -buffer_cell $master -net [sta::find_net [$net getName]] \
+      -location [list $x $y] -buffer_name "eco_port_$count" -net_name "eco_port_${count}_net"
+    puts "port buffer: [$bterm getName] at ([format %.1f $x], [format %.1f $y])"
+    incr count
+  }
+  return $count
+}
+
 
 read_db $eco_input
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 set_dont_use $dont_use_cells
 timing_setup
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 
-# The kit has one set of extraction rules for every corner; each corner reads
-# the SPEF by name, since one read bound to no corner left the fast corner's
-# hold off in a multi-corner session.
-define_process_corner -ext_model_index 0 X
-proc extract_both {spef} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-}
-# Extraction reorders the wires and drops the router's patch shapes (pass 6:
-# 122,005 RECT patches in the routed DEF, none in the ECO's database written
-# after it, and 17,786 V1 enclosure markers in the deck), so a database is
-# written only before extraction
-extract_both ${eco_output}_before.spef
-set last_spef ${eco_output}_before.spef
-set last_db $eco_input
-stage_report $build/reports/5_4_eco_before.txt
+# Parasitics: placement estimates for every net, then the extraction over them.
+# The routed nets time on their extracted parasitics, and the resizer
+# estimates each net that it makes or changes. With extraction alone the
+# resizer had no estimate for a changed net (EST-0027, wire load models) and
+# timed it with no wire: pass 7's round repaired to +5.3 ps and extracted at
+# -24.6 ps.
+estimate_parasitics -placement
+read_spef -corner slow $eco_spef
+read_spef -corner fast $eco_spef
+stage_report $build/reports/5_4_eco_${round}_before.txt
 
 # The clock networks stay as routed: their nets and tree cells are held, and
 # no register or clock gate may change its master, since a new master moves
@@ -206,63 +406,77 @@ foreach net $clock_nets {
 set_dont_use {*/DFF* */SDF* */DLL* */DHL* */ICG* */ASYNC*}
 puts "clock network: [llength $clock_nets] nets and $tree_cells tree cells held"
 
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-  set before_cells [cell_places]
-  set before_nets [net_pins]
-  global_route -start_incremental
+set before_cells [cell_places]
+set before_nets [net_pins]
+global_route -start_incremental
 
-  # Repair, the routed nets' parasitics as extracted; new nets are estimated
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-  hold_repair $eco_hold_margin
-
-  # Only new and resized cells move in legalization: every other cell is
-  # locked, so that no routed pin shifts under its wire
-  set unchanged {}
-  dict for {name place} [cell_places] {
-    if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $place} {
-      set inst [$block findInst $name]
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend unchanged $inst
-      }
-    }
+puts "round $round: input ports buffered: [buffer_bare_inputs $split_buffer {clk reg_clk tck}]"
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set splits [split_slew_nets $build/reports/5_4_eco_${round}_slew.txt]
+puts "round $round: nets split for slew: $splits"
+# The split buffers stay through timing repair, which would take them out on
+# its own estimate
+set split_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match "eco_split_${round}_*" [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend split_buffers $inst
   }
-  detailed_placement
-  foreach inst $unchanged {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-  global_connect
-
-  # Nets whose pins changed take new guides
-  set touched [touched_nets $before_nets [net_pins]]
-  foreach net $touched {
-    if {[$net getSigType] eq "CLOCK" || $net in $clock_nets} {
-      error "the repair touched clock net [$net getName]"
-    }
-  }
-  set handle [open $build/reports/5_4_eco_nets_$round.txt w]
-  puts $handle "round $round: nets touched by the repair: [llength $touched]"
-  foreach net $touched {
-    puts $handle [$net getName]
-  }
-  close $handle
-  puts "round $round: nets touched by the repair: [llength $touched]"
-  global_route -end_incremental
-  if {![llength $touched]} break
-
-  set guides [reroute_design $guides $round]
-  write_db ${eco_output}_$round.odb
-  set last_db ${eco_output}_$round.odb
-  extract_both ${eco_output}_$round.spef
-  set last_spef ${eco_output}_$round.spef
-  stage_report $build/reports/5_4_eco_$round.txt
-
-  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} break
+}
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+hold_repair $eco_hold_margin
+foreach inst $split_buffers {
+  $inst setDoNotTouch 0
 }
 
-check_antennas -report_file $build/reports/5_4_antennas.txt
-file copy -force $last_spef $eco_output.spef
-file copy -force $last_db $eco_output.odb
-stage_report $build/reports/5_4_eco.txt
+# Only new and resized cells move in legalization: every other cell is
+# locked, so that no routed pin shifts under its wire
+set unchanged {}
+dict for {name place} [cell_places] {
+  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $place} {
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+
+# Nets whose pins changed are routed again; a clock net among them stops the round
+set touched [touched_nets $before_nets [net_pins]]
+foreach net $touched {
+  if {[$net getSigType] eq "CLOCK" || $net in $clock_nets} {
+    error "the repair touched clock net [$net getName]"
+  }
+}
+set handle [open $build/reports/5_4_eco_nets_$round.txt w]
+puts $handle "round $round: nets touched by the repair: [llength $touched]"
+foreach net $touched {
+  puts $handle [$net getName]
+}
+close $handle
+puts "round $round: nets touched by the repair: [llength $touched]"
+global_route -end_incremental
+stage_report $build/reports/5_4_eco_${round}_repaired.txt
+write_endpoint_slacks $build/reports/5_4_eco_${round}_estimate.txt
+
+# Touched nets lose their wires and take fresh guides; every other net keeps
+# its wires and its earlier guides
+write_guides ${out}_fresh.guide
+merge_guides $guides ${out}_fresh.guide $touched $out.guide
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+write_db ${out}_repaired.odb
+set handle [open ${out}_touched.txt w]
+puts $handle [llength $touched]
+close $handle
