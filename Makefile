@@ -32,7 +32,7 @@ OPENROAD ?= openroad -exit -no_init
 STAGE_ENV = BUILD_DIR=$(BUILD) TOP=$(TOP) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) SDC_FLOW=$(SDC_FLOW) \
   PLACE_DENSITY=$(PLACE_DENSITY) FAST_PLACE=$(FAST_PLACE) ECO_ROUNDS=$(ECO_ROUNDS)
 
-.PHONY: all synth floorplan scan pdn place cts grt route eco final gds gds-picture signoff bumps check-bumps count ci ci-flow check-floorplan clean-flow stitch scan-shift reset-x reset-x-synth picture FORCE
+.PHONY: all synth floorplan scan pdn place cts grt route eco vt final gds gds-picture signoff bumps check-bumps count ci ci-flow check-floorplan clean-flow stitch scan-shift reset-x reset-x-synth picture FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -46,6 +46,7 @@ cts: $(BUILD)/5_1_cts.odb
 grt: $(BUILD)/5_2_grt.odb
 route: $(BUILD)/5_3_route.odb
 eco: $(BUILD)/5_4_eco.odb
+vt: $(BUILD)/5_5_vt.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -85,7 +86,10 @@ $(BUILD)/5_3_route.hash: $(BUILD)/5_2_grt.odb FORCE
 $(BUILD)/5_4_eco.hash: $(BUILD)/5_3_route.odb FORCE
 	$(call stamp,$< $(BUILD)/5_2_route.guide flow/eco.sh flow/eco.tcl flow/eco_slacks.tcl flow/eco_route.tcl flow/eco_report.tcl flow/extract.tcl scripts/eco_vs_extract.py flow/stage.tcl $(BACKEND) $(SDC_FILES),$(ECO_ROUNDS))
 
-$(BUILD)/6_final.hash: $(BUILD)/5_4_eco.odb FORCE
+$(BUILD)/5_5_vt.hash: $(BUILD)/5_4_eco.odb FORCE
+	$(call stamp,$< $(BUILD)/5_4_eco.spef flow/vt_swap.tcl flow/stage.tcl $(BACKEND) $(SDC_FILES),)
+
+$(BUILD)/6_final.hash: $(BUILD)/5_5_vt.odb FORCE
 	$(call stamp,$< flow/final.tcl $(BACKEND),)
 
 $(BUILD)/6_gds.hash: $(BUILD)/6_final.odb FORCE
@@ -130,6 +134,10 @@ $(BUILD)/5_3_route.odb: $(BUILD)/5_3_route.hash
 $(BUILD)/5_4_eco.odb: $(BUILD)/5_4_eco.hash
 	$(STAGE_ENV) flow/eco.sh > $(BUILD)/logs/5_4_eco.log 2>&1 || (tail -20 $(BUILD)/logs/5_4_eco.log; false)
 	@grep -E "^round|^  the|Number of violations" $(BUILD)/logs/5_4_eco.log || echo "no ECO round ran"
+
+$(BUILD)/5_5_vt.odb: $(BUILD)/5_5_vt.hash
+	$(STAGE_ENV) $(OPENROAD) flow/vt_swap.tcl > $(BUILD)/logs/5_5_vt.log 2>&1 || (tail -20 $(BUILD)/logs/5_5_vt.log; false)
+	@grep -E "^pass|^cells swapped" $(BUILD)/logs/5_5_vt.log
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.hash
 	$(STAGE_ENV) $(OPENROAD) flow/final.tcl > $(BUILD)/logs/6_final.log 2>&1 || (tail -20 $(BUILD)/logs/6_final.log; false)
