@@ -32,7 +32,7 @@ OPENROAD ?= openroad -exit -no_init
 STAGE_ENV = BUILD_DIR=$(BUILD) TOP=$(TOP) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) SDC_FLOW=$(SDC_FLOW) \
   PLACE_DENSITY=$(PLACE_DENSITY) FAST_PLACE=$(FAST_PLACE) ECO_ROUNDS=$(ECO_ROUNDS)
 
-.PHONY: all synth floorplan scan pdn place cts grt route eco vt final gds gds-picture signoff bumps check-bumps count ci ci-flow check-floorplan clean-flow stitch scan-shift reset-x reset-x-synth picture FORCE
+.PHONY: all synth floorplan scan pdn place cts grt route eco vt hold final gds gds-picture signoff bumps check-bumps count ci ci-flow check-floorplan clean-flow stitch scan-shift reset-x reset-x-synth picture FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -47,6 +47,7 @@ grt: $(BUILD)/5_2_grt.odb
 route: $(BUILD)/5_3_route.odb
 eco: $(BUILD)/5_4_eco.odb
 vt: $(BUILD)/5_5_vt.odb
+hold: $(BUILD)/5_6_hold.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -89,7 +90,10 @@ $(BUILD)/5_4_eco.hash: $(BUILD)/5_3_route.odb FORCE
 $(BUILD)/5_5_vt.hash: $(BUILD)/5_4_eco.odb FORCE
 	$(call stamp,$< $(BUILD)/5_4_eco.spef flow/vt_swap.tcl flow/stage.tcl $(BACKEND) $(SDC_FILES),)
 
-$(BUILD)/6_final.hash: $(BUILD)/5_5_vt.odb FORCE
+$(BUILD)/5_6_hold.hash: $(BUILD)/5_5_vt.odb FORCE
+	$(call stamp,$< $(BUILD)/5_4_eco.spef $(wildcard $(BUILD)/5_4_eco_*.guide) flow/hold_fix.sh flow/hold_fix.tcl flow/eco_procs.tcl flow/eco_route.tcl $(BACKEND) $(SDC_FILES),)
+
+$(BUILD)/6_final.hash: $(BUILD)/5_6_hold.odb FORCE
 	$(call stamp,$< flow/final.tcl $(BACKEND),)
 
 $(BUILD)/6_gds.hash: $(BUILD)/6_final.odb FORCE
@@ -138,6 +142,10 @@ $(BUILD)/5_4_eco.odb: $(BUILD)/5_4_eco.hash
 $(BUILD)/5_5_vt.odb: $(BUILD)/5_5_vt.hash
 	$(STAGE_ENV) $(OPENROAD) flow/vt_swap.tcl > $(BUILD)/logs/5_5_vt.log 2>&1 || (tail -20 $(BUILD)/logs/5_5_vt.log; false)
 	@grep -E "^pass|^cells swapped" $(BUILD)/logs/5_5_vt.log
+
+$(BUILD)/5_6_hold.odb: $(BUILD)/5_6_hold.hash
+	$(STAGE_ENV) flow/hold_fix.sh > $(BUILD)/logs/5_6_hold.log 2>&1 || (tail -20 $(BUILD)/logs/5_6_hold.log; false)
+	@grep -E "^before|^after|^nets touched|Number of violations" $(BUILD)/logs/5_6_hold.log | tail -6
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.hash
 	$(STAGE_ENV) $(OPENROAD) flow/final.tcl > $(BUILD)/logs/6_final.log 2>&1 || (tail -20 $(BUILD)/logs/6_final.log; false)

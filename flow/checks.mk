@@ -2,7 +2,7 @@
 # utilization by stage and the scan chains
 
 CHECK_DB ?= $(BUILD)/6_final.odb
-CHECK_STAGES ?= 2_floorplan 2_scan 3_pdn 4_place 4_stitch 5_1_cts 5_2_grt 5_3_route 5_4_eco 5_5_vt 6_final
+CHECK_STAGES ?= 2_floorplan 2_scan 3_pdn 4_place 4_stitch 5_1_cts 5_2_grt 5_3_route 5_4_eco 5_5_vt 5_6_hold 6_final
 # The chains as the tree stage left them, with its lockup latches
 CHAIN_FILE ?= $(BUILD)/scan_chains_cts.txt
 CHECK_THREADS ?= 2

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] design.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
 set build $::env(BUILD_DIR)
-read_db $build/5_5_vt.odb
+read_db $build/5_6_hold.odb
 set block [ord::get_db_block]
 
 # Every row filled: decaps where they fit, plain fill elsewhere. Each flavour's

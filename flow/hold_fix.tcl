@@ -1,0 +1,109 @@
+# Hold repair on the routed design with the fast corner alone, repair session
+# (flow/hold_fix.sh runs the stage). Input ports are timed against the mean
+# clock arrival at the registers (constraints/hjp_common.sdc), and with both
+# corners loaded the flow's sessions took that mean at another register than
+# sign-off, which loads one corner a session: in pass 8 the flow read the
+# response input rsp_data[365] at +6.1 ps of hold and sign-off at -1.7 ps;
+# with the fast corner alone this session reads -7.6 ps (runs/closure.rst).
+# Writes the repaired database with the touched nets' wires removed and the
+# guides for the route session (flow/eco_route.tcl).
+source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] design.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
+
+set build $::env(BUILD_DIR)
+set out $::env(ECO_OUT)
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+suppress_message STA 1140
+
+# Hold margin in ps beyond the SDC's uncertainty
+set fix_hold_margin 2
+
+foreach flavour $vt_flavours {
+  foreach lib [cell_libs $flavour FF] {
+    read_liberty $lib
+  }
+}
+foreach lib $macro_libs {
+  read_liberty $lib
+}
+read_db $build/5_5_vt.odb
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FLOW)
+source $::platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+
+# The swap stage changed no wire, so the ECO's extraction holds; new and
+# changed nets are estimated (flow/eco.tcl)
+estimate_parasitics -placement
+read_spef $build/5_4_eco.spef
+puts [format "before: hold %.1f ps at FF" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+report_checks -path_delay min -group_path_count 10 -format end -digits 1 > $build/reports/5_6_hold_before.txt
+
+# The clock networks stay as the ECO held them (their nets and tree cells are
+# don't-touch in the database); no register, latch or clock gate changes
+set_dont_use {*/DFF* */SDF* */DLL* */DHL* */ICG* */ASYNC*}
+set before_cells [cell_places]
+set before_nets [net_pins]
+global_route -start_incremental
+hold_repair $fix_hold_margin
+puts [format "after repair: hold %.1f ps at FF" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+set unchanged {}
+dict for {name place} [cell_places] {
+  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $place} {
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+
+set touched [touched_nets $before_nets [net_pins]]
+foreach net $touched {
+  if {[$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
+    error "the repair touched clock net [$net getName]"
+  }
+}
+set handle [open $build/reports/5_6_hold_nets.txt w]
+puts $handle "nets touched by the hold repair: [llength $touched]"
+foreach net $touched {
+  puts $handle [$net getName]
+}
+close $handle
+puts "nets touched by the hold repair: [llength $touched]"
+global_route -end_incremental
+puts [format "after legalization: hold %.1f ps at FF" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+report_checks -path_delay min -group_path_count 10 -format end -digits 1 > $build/reports/5_6_hold_repaired.txt
+
+# Guides: the touched nets' from the incremental global route, every other
+# net's from the last ECO round's route
+set reference $build/5_2_route.guide
+foreach round {1 2 3} {
+  if {[file exists $build/5_4_eco_$round.guide]} {
+    set reference $build/5_4_eco_$round.guide
+  }
+}
+write_guides ${out}_fresh.guide
+merge_guides $reference ${out}_fresh.guide $touched $out.guide
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+write_db ${out}_repaired.odb
