@@ -8,12 +8,13 @@ lines come back on the north edge, and match pairs leave for the DMA writer on t
 port, the TAP and the scan ports are on the south edge, and the core clock enters at the southwest corner.
 The interface specification defines what happens at the ports and registers.
 
-The figures in these notes are from pass 7, the release 1.0 build: ``make signoff`` from a clean checkout of
-commit 666eb65 with ``build/`` empty (``build/hjp``), and the full sign-off run with ``--record`` on its final
-layout (run record "Closure passes", section "Pass 7: the release build"). Each table says which check gave
-its figures. Outline, budgets and grid are settings of the flow, not results. The block is not signed off:
-setup and hold miss by a few picoseconds at a few endpoints, 9 pins break the slew limit and the own clock
-check misses its skew limit by 1.9 ps (Open items).
+The figures in these notes are from pass 8: ``make signoff`` in a checkout of commit be6eef0, from the
+release 1.0 build's stages up to detailed route, and the full sign-off run with ``--record`` on its final
+layout (run record "Closure passes", section "Pass 8: the incremental ECO and the threshold-voltage swap").
+Each table says which check gave its figures. Outline, budgets and grid are settings of the flow, not
+results. The block is not signed off: hold misses by 1.7 ps at four response inputs, the routing check
+finds five spacing markers beside the clock trunk and the own clock check misses its skew limit by 1.7 ps
+(Open items).
 
 Outline
 -------
@@ -157,13 +158,13 @@ Supply pins  48 per net, one on each of the four M9 straps under each pad
 Feed points  240 per net, five along each of those straps
 ===========  ============================================================
 
-Sign-off's power and ir checks give pass 7's figures on the activity of the workload run (``test=workload``,
+Sign-off's power and ir checks give pass 8's figures on the activity of the workload run (``test=workload``,
 func mode, TT):
 
 ==========================  ==============================================================  =====
-Figure                      Pass 7                                                          Limit
+Figure                      Pass 8                                                          Limit
 ==========================  ==============================================================  =====
-Workload power              86.27 mW                                                        none
+Workload power              86.28 mW                                                        none
 SRAM part of it (estimate)  53.88 mW                                                        none
 Static drop, VDD            1.62% (11.3 mV), at a response register under the north edge    2.4%
 Static drop, VSS            1.77% (12.4 mV), at the upper queue SRAM on the west edge       2.4%
@@ -225,19 +226,17 @@ corner to cover the missing corners.
 Open items
 ----------
 
-In the full sign-off run on pass 7 every check passes its items but slack and electrical; lvs, drc,
-routing and clocks failed only on their own stale rows in the open-item list, which nothing failed under
-(the rows have since been removed). The block is not signed off. These misses and the project's own stand in
-the open-item list (``signoff/pending``). The views are those of this layout, so its misses are in them.
+In the full sign-off run on pass 8 (run record "Closure passes", section "Pass 8: the incremental ECO and
+the threshold-voltage swap"), setup, slew, capacitance and the port buffers pass at every corner and in
+every mode; hold misses at four response inputs, and the routing check finds five spacing markers beside
+the clock trunk. The block is not signed off. These misses and the project's own stand in the open-item
+list (``signoff/pending``). The views are those of pass 8's layout, so its misses are in them.
 
 ===========================  ==========================================================================================
-Item                         Pass 7
+Item                         Pass 8
 ===========================  ==========================================================================================
-Setup                        -24.6 ps at SS at 4 functional endpoints (-46.0 ps in all), in func, capture and mbist
-Hold                         -0.8 ps at FF at 3 endpoints in every mode, the worst at ``rsp_data[365]``'s register
-Slew                         9 pins over 320 ps at SS (worst 565 ps), 4 at TT, 4 at FF
-Port buffers                 4 scan inputs (``scan_in[0]``, ``[2]``, ``[9]``, ``[14]``) meet logic with no buffer
-Clock skew                   81.9 ps at SS by the own clock check (limit 80); sign-off's clocks check passes
-ECO reroute                  an ECO round routes the whole design again, each net on its earlier guides
+Hold                         -1.7 ps at FF at 4 endpoints in every mode, the worst at ``rsp_data[365]``'s register
+Routing                      5 M6 spacing markers between the clock trunk's wide wires and two nets that the ECO rerouted
+Clock skew                   81.7 ps at SS by the own clock check (limit 80); sign-off's clocks check passes
 Shift SDC view               4,839 endpoints behind clock gates with SE held at 1 are untimed in OpenSTA
 ===========================  ==========================================================================================

@@ -539,3 +539,248 @@ The release run, ``signoff run signoff/hjp.toml --release --out build/signoff/re
 build beside the first (74 minutes; ``excerpts/release_1.0.txt``): SIGNOFF FAIL with 23 checks passed, the
 22 above and ``record`` (17 of 17 items). The release bars allow no open row, so slack and electrical fail
 there, and lvs, drc, routing and clocks fail on the same stale rows.
+
+The ECO round on the routed database
+------------------------------------
+
+Pass 7's round repaired setup to +5.3 ps and its routed result extracted at -24.6 ps. Its log shows why the
+estimate was blind: the round read the extraction alone, so the resizer had no estimate for any net that
+it made or changed (``EST-0027 no estimated parasitics. Using wire load models``, once for each repair
+command) and timed those nets with no wire. Two more faults made it route every net again:
+
+- The round extracted the routed database in its own session. Extraction reorders the wires in the
+  database that it reads and drops the router's patch shapes (pass 6), and the router was then given those
+  wires. The three incremental trials on pass 5's database (above) did the same, so their million markers
+  on untouched nets cannot be laid on the router alone; the trial below, with extraction in a session of its
+  own, routed clean.
+- ``global_route -start_incremental`` in a fresh session on a routed database routes every net again and
+  gave estimates that read setup at +92.0 ps against -44.1 ps extracted; ``repair_design`` on those routes
+  stopped at ``RSZ-0074`` (a route that reached 1 of a net's 25 pins). Only the guides of the touched nets
+  are taken from it.
+
+The round is now four sessions (``flow/eco.sh``): extraction (``flow/extract.tcl``), repair
+(``flow/eco.tcl``), a detailed route of the touched nets alone (``flow/eco_route.tcl``, every other net
+keeping its wires and guides) and a report on the new extraction (``flow/eco_report.tcl``), for two rounds
+at most. The repair session reads placement estimates for every net and then the SPEF over them, so that
+routed nets time on their extraction (the session then reads -44.1 ps, as extracted) and each net that the
+repair makes or changes is estimated. A router stop on a pin without access (``DRT-1231``) puts that pin's
+net among those routed again, up to three times; no trial stopped so.
+
+Trial on pass 7's routed database (``5_3_route``), margins 10 ps setup and 5 ps hold, before the slew and
+port steps below existed (a scratch folder, 14 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Repair
+     - slew: 120 nets found, 67 buffers on 117 nets, 3 cells resized; setup -44.1 to +10.0 ps (21
+       endpoints: 1 buffer, 31 cells resized, 5 pin swaps); hold -0.8 to +5.1 ps (15 buffers). 277 nets
+       touched; 64,923 of 65,200 nets kept their guides
+   * - Detailed route of the 277 nets
+     - pin access on 4,547 pins; 47.5 minutes (peak 30.2 GB), 19.5 of them in the first iteration, which
+       the router spends on the whole design as in a full route. Markers 3,303, 246, 182, 6, 4, 4, 2 ... 3,
+       then none after the 18th iteration; 620,152 um of wire
+   * - Extracted
+     - setup -26.3 ps at ``contexts.octet_free[46]_reg`` (estimate +44.0 ps), then -11.9, -9.2, -7.5, -4.1
+       ps (7 endpoints, -59.8 ps in all); hold +5.4 ps (estimate +5.1); 13 slew pins at SS and FF
+
+Hold came out as estimated: over the 153 hold endpoints that moved by 0.1 ps or more, estimate less
+extraction was at most 1.1 ps (``scripts/eco_vs_extract.py``; the trial listed the worst 200 endpoints of
+each path group). Setup did not: the worst endpoint lost 70.3 ps and two more over 30 ps. No setup margin that
+repair could still reach covers that, so the round's setup margin stays at 10 ps and a second round repairs
+the first round's routed result on its own extraction (``ECO_ROUNDS`` is now 2).
+
+The worst path of the trial and of pass 7 is the same, ``contexts.free_valid[0]_reg`` to
+``contexts.octet_free[46]_reg``, and its clock runs against it: at SS it launches at 300.9 ps and captures
+at 223.0 ps, of which 13.3 ps come back as reconvergence pessimism. The launch sits on the tree's latest
+branch (below).
+
+Slew on nets that go round a macro
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The round's ``repair_design`` found 120 slew violations and left 10 pins on 5 nets as they were. Each
+net's driver and loads stand on either side of a context-store bank (16.7 x 84 um, from the die's north
+edge to 67.2 um), and the router went round it: ``_36236_`` (an OR3x1 at 96.5, 88.5 um and loads at 62.2 um)
+is 6.0 kohm and 39.2 fF of wire, running from 52 to 92 um in y and out to 131 um in x; ``net22881`` climbs
+to the die's north edge and comes back below the banks. Repair sees their slews through the extraction but
+rebuffers on a Steiner tree straight across the macro, which needs no buffer. The round now gives each net
+still over the limit after ``repair_design`` a buffer (``BUFx4f``) for the loads beyond the macro, at the
+middle of the shortest path round the macro's end, and holds those buffers through timing repair.
+
+Port buffers
+~~~~~~~~~~~~
+
+Sign-off's ``port_buffers`` item found ``scan_in[0]``, ``[2]``, ``[9]`` and ``[14]`` on their chains' first
+flops with nothing between. The scan inputs are unread in the RTL, so the placement stage's port buffering
+passes them by, and the stitcher then joins each to its chain; 12 of the 16 got a hold buffer from repair
+and the other four nothing. The round now buffers each input port, clocks aside, whose net reaches any
+cell other than a buffer: in pass 7's database the four scan inputs and ``test_mode`` (8 gate inputs).
+
+Clock skew: the latest branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read on pass 7's final layout at SS (``6_final`` with its slow extraction, derates off), the earliest sink,
+``responses.arrive_data[161]_reg`` (221.2 ps), and the latest, ``refetch.group_marks[17]_reg`` (303.2
+ps), share the tree down to ``clkbuf_0_clk`` (90.8 ps). The early path then has 3.3 ps of wire from
+``clkbuf_3_6_0_clk`` to ``clkbuf_5_26__f_clk`` and a leaf. The late path has 32.7 ps of wire from
+``clkbuf_3_3_0_clk`` to ``clkbuf_5_13__f_clk``, whose input slew of 106 ps then makes that buffer 11.7 ps
+slower, a leaf, and a clock gate (``_92531__leaf6``, 21.1 ps to its registers). ``clkbuf_5_13__f_clk`` is
+one of the branch buffers that the tree stage moved to the middle of its sinks (20.1 um): its output net no
+longer runs round a macro, but its input net from the unmoved two-sink parent now carries that length.
+
+Behind that branch lies a second, general offset. Over every ``clk`` register and lockup latch at SS, the
+4,214 behind a clock gate arrived at a median 270.8 ps and the 6,949 others at 242.6 ps. The tree builder
+balances each gate's clock pin with the registers (``stand_in_gates``), so the gated registers run one gate
+stage late (a median 24.4 ps from a gate's clock pin to its registers; a leaf buffer takes a median 27.3 ps
+from its input to its registers). Four changes to the tree stage were tried on pass 7's tree database, each
+read with placement parasitics against the same reading of the unchanged tree (skew 62.0 ps slow, insertion
+271.9 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Skew, slow (ps)
+     - Insertion, slow (ps)
+     - Why it failed
+   * - None (pass 7's tree)
+     - 62.0
+     - 271.9
+     - 
+   * - Every gate fed from its leaf buffer's input instead of its output (588 gates; the full tree stage,
+       lockups chosen again)
+     - 104.6
+     - 293.8
+     - the branch nets took the gates' loads and slowed every leaf under them; 3,049 lockup latches
+       instead of 1,265
+   * - A buffer of their own (``BUFx12``) for each leaf's gates, fed from the leaf's input
+     - 73.0
+     - 283.0
+     - the gates arrived later, not earlier (latest 259.1 against 247.1 ps)
+   * - Larger gates, ``ICGx5`` / ``ICGx8DC``
+     - 62.7 / 68.8
+     - 272.6 / 278.7
+     - more clock-pin load on the leaves, no faster gate stage
+   * - Each gate moved to the earliest leaf net with a register within 15 um (450 gates moved)
+     - 76.0
+     - 285.8
+     - the earliest leaves took many gates each and became late
+
+None was kept. The skew row stays open with its cause: the input wire of ``clkbuf_5_13__f_clk`` and the
+gate stage behind it.
+
+Pass 8: the incremental ECO and the threshold-voltage swap
+----------------------------------------------------------
+
+Pass 8 is ``make signoff THREADS=14`` in a checkout of commit be6eef0, with ``build/`` holding pass 7's
+stages up to detailed route (their stamps unchanged by the commits since, so make ran from the ECO
+onward). Its placement, tree, global and detailed route are pass 7's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Pass 8
+     - Pass 7
+   * - Extracted, before the ECO (``5_4_eco_1_before``)
+     - WNS -44.1 ps, worst hold -0.8 ps
+     - the same
+   * - ECO round 1, repair
+     - 5 input ports buffered (``scan_in[0]``, ``[2]``, ``[9]``, ``[14]``, ``test_mode``); slew: 120 nets
+       found, 67 buffers on 117 nets, 3 cells resized, then 5 nets split round a macro; setup -44.1 to
+       +10.0 ps (21 endpoints: 1 buffer, 31 cells resized, 5 pin swaps); hold to +5.1 ps (15 buffers). 297
+       nets touched, 64,913 of 65,210 kept their wires and guides
+     - 206 nets touched, every net routed again
+   * - ECO round 1, route and extraction (``5_4_eco_1``)
+     - 43.8 minutes at 14 threads (peak 30.5 GB); markers 3,391, 229, 168, 6, then 2 to 4 until the 20th
+       iteration, which left 2. Setup -27.9 ps (``contexts.octet_free[46]_reg``, estimate +44.0 ps), hold
+       +5.2 ps, no pin over a slew or capacitance limit at SS or FF
+     - 55 minutes; setup -24.6 ps, hold +2.0 ps, slew pins left
+   * - ECO round 2, repair
+     - slew: 42 nets found, 1 buffer; setup to +10.8 ps (14 endpoints: 1 buffer, 2 cells resized, 5 pin
+       swaps); no hold violation. 18 nets touched
+     - 
+   * - ECO round 2, route and extraction (``5_4_eco_2``, the ECO's result)
+     - 29.4 minutes; markers 381, 111, 108, 4, 4, then none. Setup -36.9 ps at the same endpoint, 12
+       endpoints, -91.5 ps in all; hold +5.3 ps; no slew or capacitance pin; 68,428 instances
+     - 
+   * - Threshold-voltage swap (``5_5_vt``)
+     - 80 cells to SLVT in four passes (73, 2, 2, 3): setup -36.9 to +3.5 ps on the ECO's extraction, hold
+       +5.3 ps unchanged
+     - no such stage
+
+The second round made setup worse: its repair saw +10.8 ps and the routed result read -36.9 ps. Over the
+200 worst setup endpoints, estimate less extraction was a median 0.4 ps but 78.5 ps at the 90th percentile
+and 126.4 ps at most; at the worst endpoint, ``_70544_`` (an AND2x4 whose output net the round routed
+again) went from 107.8 to 118.2 ps. Each round's resized and pin-swapped cells put their nets among those
+routed again, and the new routes, in the crowded channels beside the context-store banks, are longer
+than the placement estimate that the repair judged them by. Hold agreed within 1.7 ps in both rounds.
+
+The threshold-voltage swap needs no route. In the kit's LEF each LVT cell and its SLVT twin differ only in
+the implant layers (all 212 pairs compared), so a swap moves no pin and the ECO's extraction still holds.
+The stage (``flow/vt_swap.tcl``) swaps every LVT cell on the paths under 3 ps of setup slack, in up to four
+passes; registers, latches, clock gates and the clock network keep their masters. A trial of
+``repair_timing -sequence vt_swap`` for the same purpose stopped with a segmentation fault in this OpenROAD
+build (twice, on pass 8's round-1 database).
+
+A sign-off run on the ECO's result before the swap stage existed (stopped after 16 of its checks, to give
+the machine to the stage) read: electrical 25 of 26 items, every slew, capacitance and port-buffer item
+passing and only the stale ``hjp:electrical`` row failing; slack setup -36.9 ps at SS (12 endpoints) and
+hold -1.7 ps at FF (4 endpoints) in every mode; lock, design, placement, size, structure, grid, lvs,
+bench, coverage, crossings, power, parasitics, corners and ir passing.
+
+The hold miss is at the response inputs, and it is the clock again. Sign-off times ``rsp_data[365]``
+against the tree's mean arrival, which its session takes at ``req_data[54]_reg`` (175.6 ps at FF), and
+captures at ``responses.arrive_data[365]_reg`` (227.3 ps), on the branch below ``clkbuf_5_15__f_clk``,
+whose own stage takes 64.9 ps at FF. The flow's session, with both corners loaded, takes the mean at
+``arbiter.refetch_word[54]_reg`` (183.4 ps at FF) and reads that endpoint at +6.1 ps, so the ECO's hold
+repair saw no miss there. That branch and ``clkbuf_5_13__f_clk`` (the setup
+launch) share the parent ``clkbuf_3_3_0_clk``.
+
+Sign-off run on pass 8
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=14`` ran the full sign-off with ``--record`` (``build/signoff/hjp``, 67 minutes at
+``-j 8``) beside the own checks and the views; ``runs/signoff.csv`` is its record and
+``excerpts/pass8_signoff.txt`` its check lines. Verdict: SIGNOFF FAIL, 25 checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - Pass (25)
+     - lock, design, placement, size, structure, grid, lvs, bench (0.824 lines per cycle, 4 hop cycles),
+       coverage, crossings, power (86.28 mW), parasitics, corners, ir (VDD 1.62%, VSS 1.77%), equiv,
+       macros, gatesim (24 of 24), drc, rtl, mutants, clocks (port registers at most 36.3 ps from the mean
+       at SS, limit 47.15; clock-pin slew 43.1 ps at TT, limit 60), constrained, exceptions, sdc, goals
+   * - Fail
+     - electrical, only on its stale row: every slew, capacitance and port-buffer item passes at every
+       corner (the row is removed from ``signoff/pending``). routing: 5 M6 spacing markers between the clock
+       trunk's triple-width wires (``clknet_0_clk``, ``clknet_2_3_0_clk``) and ``_32469_`` and ``net23712``,
+       nets that the ECO routed again; the router reported none, the cause is not traced, and sign-off notes
+       that it holds nets with a non-default rule to the LEF's spacing (pass 7's full route had none)
+   * - Open
+     - slack: setup passes in every mode at every corner (+3.5 ps at SS); hold -1.7 ps at FF in every mode,
+       4 endpoints, -3.1 ps in all, ``rsp_data[365]`` to ``responses.arrive_data[365]_reg`` (above)
+
+Own checks and views (``make signoff``): check-bumps, SLVT share (2.75%, 1,750 of 63,673 cells),
+utilization (62.07% at ``6_final``), chains (625 and 624 flops), scan shift (361,213 checks), MBIST through
+the TAP (19,894 cycles), the four-state reset (124,414 samples) and ``make views`` pass. The clock check
+fails at the slow corner (skew 81.7 ps, from ``responses.arrive_data[398]_reg`` at 229.4 ps to
+``refetch.group_marks[17]_reg`` at 311.1 ps; insertion 311.1 ps passes) and passes at the fast corner
+(64.8 ps, 231.5 ps). ``make check-views`` fails on the shift SDC view as in pass 7. HB delay cells in the
+final database: 1,823, every one ``hold``.
+
+The hold stage
+~~~~~~~~~~~~~~
+
+Commit 5669bd7 adds a stage after the swap (``flow/hold_fix.tcl``, ``5_6_hold``) that repairs hold with the
+fast corner's libraries alone, as sign-off loads them, so that the response inputs are timed against the
+reference that sign-off takes. On pass 8's swapped database it read -7.6 ps there (8 endpoints under 0)
+and inserted 34 hold buffers, 68 nets touched, to +2.5 ps. Its first route of those nets was stopped by
+the kernel's out-of-memory kill while pass 8's sign-off run shared the machine; it was started again
+alone, and its result is not recorded here. The flow at that commit has therefore not yet been run to
+GDS.

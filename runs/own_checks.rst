@@ -42,6 +42,12 @@ scripts outside the repository; the commands are those of the make targets.
    * - ``make check-bumps``
      - one feed point of the grid's bump file moved by 10 nm
      - ``check-bumps FAIL: signoff/hjp.bumps.toml differs from the grid's bumps``
+   * - ``scripts/chain_table.py`` (the test description's chain table)
+     - a chain file with a seven-field element line
+     - ``ERROR: /tmp/bad_chain.txt:4: unparsed line: 0 zero bogus_reg clk flop 0 extra``
+   * - ``scripts/eco_vs_extract.py`` (an ECO round's estimate against its extraction)
+     - an endpoint file whose second slack is not a number
+     - ``/tmp/bad_eco.txt:2: slack is not a number: min {b/D} oops``
 
 The real design also failed two of them: on pass 1's global-route database the chain check found registers
 whose clock traces to no port and the scan shift simulation found 73,798 of 315,921 checks unknown

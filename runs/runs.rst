@@ -233,3 +233,40 @@ pass 4, whose figures are from extracted parasitics of the routed layout.
      - 68,414
      - 9,677.6 (sign-off's count)
      - `closure.rst`
+   * - ECO trial on pass 7's routed database: incremental round, repair on the extraction with placement
+       estimates for the changed nets, detailed route of the 277 touched nets alone
+     - 3791a0b (before its slew and port steps)
+     - ECO round 1 (a folder outside the checkout)
+     - -26.3 (extracted; estimate +10.0)
+     - -0.06
+     - +5.4
+     - 
+     - no router marker
+     - 68,416
+     - 
+     - `closure.rst`
+   * - Tree trials on pass 7's tree database: gates fed from their leaf's input, a buffer for each leaf's
+       gates, larger gates, gates moved to earlier leaves
+     - 3791a0b (scripts outside the checkout)
+     - tree, placement parasitics
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - 
+     - `closure.rst`: skew 104.6 / 73.0 / 62.7 and 68.8 / 76.0 ps slow against 62.0
+   * - Pass 8: pass 7's route, two incremental ECO rounds (slew splits, port buffers), threshold-voltage
+       swap; ``make signoff THREADS=14``
+     - be6eef0
+     - GDS; full sign-off run with ``--record``: 25 checks pass, routing fails (5 M6 spacing markers beside
+       the clock trunk), electrical only on its stale row, slack open (hold)
+     - +3.5 (sign-off, SS; -44.1 before the ECO, -27.9 and -36.9 after its rounds)
+     - 0
+     - -1.7 (sign-off, FF)
+     - 0
+     - 5 sign-off routing markers; the deck passes
+     - 68,428
+     - 9,685.9 (sign-off's count)
+     - `closure.rst`

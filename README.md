@@ -6,17 +6,19 @@ memory, reads the bucket's 64-byte lines through the NIC's RDMA engine with up t
 compares the key with the four slots of every line, follows the chain and streams (probe row ID, build
 row ID) pairs to the DMA writer. It is one flat ASAP7 block on a 943 ps core clock with ten SRAM macros.
 
-![Routed layout of release 1.0 (pass 7), GDS](runs/layout_gds.png)
+![Routed layout of pass 8, GDS](runs/layout_gds.png)
 
-**The block is not signed off.** Release 1.0 is pass 7 (`runs/closure.rst`): `make signoff` from a clean
-checkout of commit 666eb65 with `build/` empty. Its full `signoff run signoff/hjp.toml --record` gave
-SIGNOFF FAIL: 22 checks pass; slack and electrical stay open (setup -24.6 ps at 4 endpoints, hold -0.8 ps at
-3, 9 slew pins at the slow corner, 4 scan inputs without a port buffer); lvs, drc, routing and clocks failed
-only on their own pending rows, under which nothing failed any more (those rows are now removed). Of the own
-checks, the clock check misses its skew limit at the slow corner by 1.9 ps (81.9 ps against 80); SLVT share,
-utilization, chains, scan shift, MBIST through the TAP and the four-state reset pass. The open rows are in
-`signoff/pending` and below. The picture is pass 7's GDS (`scripts/gds_png.py`), every layer in KLayout's
-default colours, text hidden.
+**The block is not signed off.** The latest build is pass 8 (`runs/closure.rst`): `make signoff
+THREADS=14` in a checkout of commit be6eef0, from pass 7's stages up to detailed route, through the
+incremental ECO (two rounds that reroute only the nets they touch) and the threshold-voltage swap stage.
+Its full `signoff run signoff/hjp.toml --record` gave SIGNOFF FAIL with 25 checks passed: routing fails on 5
+spacing markers beside the clock trunk, electrical only on its stale pending row (since removed), and slack
+is open. Setup now passes at every corner and in
+every mode, and so do slew, capacitance and the port buffers; hold misses by 1.7 ps at FF at 4 response
+inputs. Of the own checks, the clock check misses its skew limit at the slow corner by 1.7 ps (81.7 ps
+against 80); SLVT share, utilization, chains, scan shift, MBIST through the TAP and the four-state reset
+pass. The open rows are in `signoff/pending` and below. Release 1.0 (pass 7) is described further down. The
+picture is pass 8's GDS (`scripts/gds_png.py`), every layer in KLayout's default colours, text hidden.
 
 ## RTL freeze
 
@@ -39,57 +41,63 @@ and new register blocks matched on 50,154 random reads. The first timing-driven 
 
 ## Targets and results
 
-Each row names the run that gave its figure. "Pass 7" is the release 1.0 build: `make signoff THREADS=14`
-from a clean checkout of commit 666eb65 with `build/` empty, whose full `signoff run signoff/hjp.toml
---record --out build/signoff/hjp -j 8` wrote `runs/signoff.csv` (`runs/closure.rst`,
-`runs/excerpts/pass7_signoff.txt`); "own checks" are the project's scripts on the same layout, run by the
-same `make signoff`.
+Each row names the run that gave its figure. "Pass 8" is `make signoff THREADS=14` in a checkout of commit
+be6eef0, from pass 7's stages up to detailed route, whose full `signoff run signoff/hjp.toml --record --out
+build/signoff/hjp -j 8` wrote `runs/signoff.csv` (`runs/closure.rst`, `runs/excerpts/pass8_signoff.txt`);
+"pass 7" is the release 1.0 build from a clean checkout of commit 666eb65 with `build/` empty; "own checks"
+are the project's scripts on the same layout, run by the same `make signoff`.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Sustained probe rate (`bench_lines_per_cycle`) | at least 0.8 lines per cycle | 0.824 | pass 7, sign-off bench `test=workload` |
-| Response pin to hop request pin (`bench_hop_cycles`) | at most 6 cycles | 4 | pass 7, `test=latency` |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 19 of 20 | pass 7, mutants check |
-| Line and branch coverage | 90% each | 99.79% of lines, 99.57% of branches | pass 7, coverage check |
-| Gate-level bench on the final netlist | passes | passes (24 runs) | pass 7, gatesim check |
+| Sustained probe rate (`bench_lines_per_cycle`) | at least 0.8 lines per cycle | 0.824 | pass 8, sign-off bench `test=workload` |
+| Response pin to hop request pin (`bench_hop_cycles`) | at most 6 cycles | 4 | pass 8, `test=latency` |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 19 of 20 | pass 8, mutants check |
+| Line and branch coverage | 90% each | 99.79% of lines, 99.57% of branches | pass 8, coverage check |
+| Gate-level bench on the final netlist | passes | passes (24 runs) | pass 8, gatesim check |
 | Placed setup slack, func, slow corner, ideal clocks | within 5% of 943 ps (-47 ps) | -13.5 ps, +5.6 ps after the tree's repair | pass 7, `place` and `5_1_cts` reports |
-| Setup and hold in every mode, SS, TT and FF, with OCV | no negative slack | setup -24.6 ps at SS in func, capture and mbist (4 endpoints, -46.0 ps in all), met at TT and FF; hold -0.8 ps at FF (3 endpoints, -1.7 ps in all), met at SS and TT (missed) | pass 7 |
-| Slew, capacitance | Liberty's limits | 9 pins over 320 ps at SS (worst 565 ps), 4 at TT, 4 at FF; no capacitance pin (missed) | pass 7 |
-| Insertion delay from the corner pin, every `clk` sink, each corner | at most 350 ps | 303.2 ps slow, 224.2 ps fast (pass 6: 372.7 ps) | own clock check, pass 7 |
-| Clock skew over every `clk` sink, each corner | at most 80 ps (60 planned) | 81.9 ps slow (missed by 1.9 ps), 64.9 ps fast (pass 6: 151.9 and 150.8 ps) | same |
-| Clock-pin slew, port registers near the mean arrival | sign-off's clocks check | every item passes: port registers at most 37.5 ps off the mean at SS (limit 47.15), clock-pin slew 43.3 ps at TT (limit 60) | pass 7 |
-| Longest scan chain over the shortest | at most 2% | 0.16% (625 and 624 flops, 16 chains, 1,284 lockup latches) | `make check-chains`, pass 7 |
-| Scan shift through every chain | passes | passes, 361,213 checks | `make scan-shift-final`, pass 7 |
-| Four-state reset simulation | no control output unknown | passes on the RTL and on the routed netlist | `make reset-x`, `make reset-x-final`, pass 7 |
-| MBIST through the TAP on every macro | within 50,000 core cycles on the routed netlist | passes in 19,894 cycles | `make mbist-tap-final`, pass 7 |
-| SLVT share of cells | at most 25% | 2.66% (1,695 of 63,659 cells) | `make check-slvt`, pass 7 |
+| Setup and hold in every mode, SS, TT and FF, with OCV | no negative slack | setup met everywhere (+3.5 ps at SS); hold -1.7 ps at FF at 4 response inputs (-3.1 ps in all), met at SS and TT (missed) | pass 8 |
+| Slew, capacitance | Liberty's limits | no pin over at SS, TT or FF; every input port buffered | pass 8 |
+| Insertion delay from the corner pin, every `clk` sink, each corner | at most 350 ps | 311.1 ps slow, 231.5 ps fast | own clock check, pass 8 |
+| Clock skew over every `clk` sink, each corner | at most 80 ps (60 planned) | 81.7 ps slow (missed by 1.7 ps), 64.8 ps fast | same |
+| Clock-pin slew, port registers near the mean arrival | sign-off's clocks check | every item passes: port registers at most 36.3 ps off the mean at SS (limit 47.15), clock-pin slew 43.1 ps at TT (limit 60) | pass 8 |
+| Longest scan chain over the shortest | at most 2% | 0.16% (625 and 624 flops, 16 chains, 1,284 lockup latches) | `make check-chains`, pass 8 |
+| Scan shift through every chain | passes | passes, 361,213 checks | `make scan-shift-final`, pass 8 |
+| Four-state reset simulation | no control output unknown | passes on the RTL and on the routed netlist | `make reset-x`, `make reset-x-final`, pass 8 |
+| MBIST through the TAP on every macro | within 50,000 core cycles on the routed netlist | passes in 19,894 cycles | `make mbist-tap-final`, pass 8 |
+| SLVT share of cells | at most 25% | 2.75% (1,750 of 63,673 cells) | `make check-slvt`, pass 8 |
 | Starting utilization | 54% | 54.0% | floorplan |
 | Outline | about 1.4:1, long edges north and south; die at most 32,621 um2 | core 208.386 x 149.040 um, die 212.706 x 153.360 um (32,620.6 um2), fixed at RTL freeze | floorplan; goals check passes |
-| Placed instances | about 50,000 (estimate) | 68,414 before fill (1,823 HB hold buffers, 1,284 lockup latches); 62.0% utilization | pass 7 |
-| Global-route overflow | none | none (28.53% of resources) | pass 7 |
-| Routing and DRC | no marker | no router marker; lvs, drc and routing pass every item | pass 7 |
-| Workload power | | 86.27 mW (sign-off's count; the SRAMs' share rests on typical-only models) | pass 7 |
-| Static IR drop at workload power | at most 2.4% | VDD 1.62% (11.3 mV), VSS 1.77% (12.4 mV) | pass 7 |
+| Placed instances | about 50,000 (estimate) | 68,428 before fill (1,823 HB hold buffers, 1,284 lockup latches); 62.07% utilization | pass 8 |
+| Global-route overflow | none | none (28.53% of resources) | pass 7 (pass 8 keeps its global route) |
+| Routing and DRC | no marker | no router marker; lvs and drc pass; routing finds 5 M6 spacing markers beside the clock trunk (missed) | pass 8 |
+| Workload power | | 86.28 mW (sign-off's count; the SRAMs' share rests on typical-only models) | pass 8 |
+| Static IR drop at workload power | at most 2.4% | VDD 1.62% (11.3 mV), VSS 1.77% (12.4 mV) | pass 8 |
 
 ## Open items and known weaknesses
 
-Each has a row in `signoff/pending`; the figures are pass 7's.
+Each has a row in `signoff/pending`; the figures are pass 8's.
 
-- **Setup and hold.** Setup misses by up to 24.6 ps at SS (`contexts.free_valid[0]_reg` to
-  `contexts.octet_free[46]_reg`, 4 endpoints) and hold by up to 0.8 ps at FF (`rsp_data[365]` to
-  `responses.arrive_data[365]_reg`, 3 endpoints). The ECO round's repair reached +5.3 ps on estimated
-  parasitics for the 206 nets that it touched; routed, the same nets lost about 30 ps, the loss from
-  estimate to extraction measured on pass 5's routes, against the round's 5 ps margin.
-- **Slew.** 9 pins over 320 ps at SS (worst 565 ps on a net from an OR3x1), 4 at TT and FF, on nets that
-  the ECO round's repair did not touch. Four scan inputs (`scan_in[0]`, `[2]`, `[9]`, `[14]`) meet logic
-  with no port buffer (sign-off's `port_buffers` item); the cause is not traced yet.
-- **Clock skew.** 81.9 ps at the slow corner by the own clock check (limit 80, 60 planned), from the
-  north-edge response registers (221.2 ps) to the refetch group behind a split clock gate (303.2 ps).
-  Moving the tree's branch buffers to the middle of their sinks took it from 151.9 ps (pass 6); the
-  gated refetch branch is the next cause (`runs/closure.rst`).
-- **ECO reroute.** The router does not take an incremental job on a routed database here (over a million
-  markers on untouched nets in two trials), so an ECO round routes every net again, each untouched net on the
-  guides of its earlier route, and the clock nets with them (about 55 minutes at 14 threads).
+- **Hold at the response inputs.** Hold misses by 1.7 ps at FF at 4 endpoints in every mode
+  (`rsp_data[365]` to `responses.arrive_data[365]_reg`). Sign-off times those inputs against the mean clock
+  arrival, which its one-corner session takes at `req_data[54]_reg` (175.6 ps at FF); the flow's sessions
+  load both corners, take the mean at another register (183.4 ps) and read +6.1 ps, so their hold repair
+  saw no miss. The capture registers hang below the late branch `clkbuf_5_15__f_clk`. The hold stage
+  (`flow/hold_fix.tcl`, commit 5669bd7) repairs hold with the fast corner alone; pass 8 predates it.
+- **Routing markers beside the clock trunk.** Sign-off's routing check finds 5 M6 spacing markers between
+  the trunk's triple-width wires (`clknet_0_clk`, `clknet_2_3_0_clk`) and two nets that the ECO routed again
+  (`_32469_`, `net23712`). The router reported none, and the cause is not traced; sign-off notes that it
+  holds nets with a non-default rule to the LEF's spacing. Pass 7's full route had none.
+- **Clock skew.** 81.7 ps at the slow corner by the own clock check (limit 80, 60 planned), from the
+  north-edge response registers (229.4 ps) to the refetch group behind a split clock gate (311.1 ps). The
+  latest branch runs through `clkbuf_5_13__f_clk`, whose input wire from its parent takes 32.7 ps since the
+  tree stage moved it to its sinks, and then through a clock gate, one stage more than the ungated
+  registers (in pass 7's final layout the gated registers arrived a median 28.2 ps after the others). Four changes to the tree stage were tried and none
+  gave less skew (`runs/closure.rst`, "Clock skew: the latest branch").
+- **ECO estimates.** An ECO round's repair judges the nets that it routes again by placement estimates,
+  and in pass 8 those routes came out longer in the crowded channels beside the context-store banks: the
+  second round saw +10.8 ps and routed to -36.9 ps. The threshold-voltage swap stage, which changes no
+  wire, closed setup after it. A third trial that would keep the ECO to such moves
+  (`repair_timing -sequence vt_swap`) stopped with a segmentation fault.
 - **Shift-mode SDC view.** OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so the
   view's check counts 4,839 unconstrained endpoints in shift mode; sign-off's own timing of shift has none.
 - **Lockup latches.** The rule picks 1,283 links (of 9,971) in pass 7, about 280 um2 of latches. It rests on the
@@ -100,7 +108,9 @@ Each has a row in `signoff/pending`; the figures are pass 7's.
   at 1 (extra reads never used) and one arm of the parking room count (a parked line waits longer).
 - **Coverage gaps**: the refetch phase's default arm (unreachable: six of eight codes used) and the reset
   synchronizer's `test_mode` bypass (reachable, not exercised by the bench, which ties `test_mode` low).
-- **Duplicated code**: the four SRAM wrappers share their 14-line hook-up to `hjp_sram_port`, since each
+- **Duplicated code**: `flow/eco_procs.tcl` repeats five procedures of `flow/eco.tcl` for the stages after
+  the ECO; `flow/eco.tcl` is to source it once its stage is run again, since any edit to it reruns the
+  ECO. The four SRAM wrappers share their 14-line hook-up to `hjp_sram_port`, since each
   keeps its module name and ports; the four macro models are near copies, one per macro type.
 - **Unscanned flops**: the TAP (asynchronous reset) and the reset synchronizers' first stages, 78 flops,
   stay out of the chains, as the specification's test section says.
@@ -172,7 +182,7 @@ as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: `signoff run signoff/hjp.toml --only lock,design,bench,mutants,coverage`, the reference model's self-test, the reset X simulation, the flow through global placement with its checks and the floorplan check, and `signoff run --early` on the placed database (about 15 minutes) |
-| `make` | RTL to GDS in `build/hjp/`: synthesis, floorplan, scan flops, power grid, placement, scan stitching, clock tree and repair, global route and repair, detailed route, ECO against extracted parasitics, fill, netlists, DEF and GDS; a stage reruns only when the contents of what it reads change |
+| `make` | RTL to GDS in `build/hjp/`: synthesis, floorplan, scan flops, power grid, placement, scan stitching, clock tree and repair, global route and repair, detailed route, ECO rounds against extracted parasitics (only the nets they touch routed again), threshold-voltage swap, hold repair at the fast corner, fill, netlists, DEF and GDS; a stage reruns only when the contents of what it reads change |
 | `make signoff` | `make`, then the full `signoff run signoff/hjp.toml --record` on the build's netlist and layout (it writes `runs/signoff.csv`), with the own checks below and the hand-off views and their checks beside it; it fails if any of them fails |
 | `make views` | The hand-off views of the final database in `build/hjp/views/` (next section) |
 | `make check-views` | A consumer check of each view: LEF against GDS and DEF, Liberty arcs against flat timing at the ports, each SDC read alone, the chains traced in the netlist |
