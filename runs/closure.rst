@@ -781,6 +781,7 @@ Commit 5669bd7 adds a stage after the swap (``flow/hold_fix.tcl``, ``5_6_hold``)
 fast corner's libraries alone, as sign-off loads them, so that the response inputs are timed against the
 reference that sign-off takes. On pass 8's swapped database it read -7.6 ps there (8 endpoints under 0)
 and inserted 34 hold buffers, 68 nets touched, to +2.5 ps. Its first route of those nets was stopped by
-the kernel's out-of-memory kill while pass 8's sign-off run shared the machine; it was started again
-alone, and its result is not recorded here. The flow at that commit has therefore not yet been run to
-GDS.
+the kernel's out-of-memory kill while pass 8's sign-off run shared the machine. A second start, alone,
+read 330 markers after the router's first iteration and 217 at 70% of its second, and was stopped there to
+leave the machine free for the session's end. The flow at that commit has therefore not yet been run to
+GDS, and the stage's effect on sign-off's hold is not measured.

@@ -82,7 +82,8 @@ Each has a row in `signoff/pending`; the figures are pass 8's.
   arrival, which its one-corner session takes at `req_data[54]_reg` (175.6 ps at FF); the flow's sessions
   load both corners, take the mean at another register (183.4 ps) and read +6.1 ps, so their hold repair
   saw no miss. The capture registers hang below the late branch `clkbuf_5_15__f_clk`. The hold stage
-  (`flow/hold_fix.tcl`, commit 5669bd7) repairs hold with the fast corner alone; pass 8 predates it.
+  (`flow/hold_fix.tcl`, commit 5669bd7) repairs hold with the fast corner alone; pass 8 predates it, and
+  the stage has not yet been run to GDS (its one route of 68 nets was stopped, `runs/closure.rst`).
 - **Routing markers beside the clock trunk.** Sign-off's routing check finds 5 M6 spacing markers between
   the trunk's triple-width wires (`clknet_0_clk`, `clknet_2_3_0_clk`) and two nets that the ECO routed again
   (`_32469_`, `net23712`). The router reported none, and the cause is not traced; sign-off notes that it
