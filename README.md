@@ -110,8 +110,9 @@ Each has a row in `signoff/pending`; the figures are pass 8's.
 - **Coverage gaps**: the refetch phase's default arm (unreachable: six of eight codes used) and the reset
   synchronizer's `test_mode` bypass (reachable, not exercised by the bench, which ties `test_mode` low).
 - **Duplicated code**: `flow/eco_procs.tcl` repeats five procedures of `flow/eco.tcl` for the stages after
-  the ECO; `flow/eco.tcl` is to source it once its stage is run again, since any edit to it reruns the
-  ECO. The four SRAM wrappers share their 14-line hook-up to `hjp_sram_port`, since each
+  the ECO, `flow/hold_fix.tcl` repeats the ECO's locked legalization, and `flow/hold_fix.sh` its route
+  retry loop; `flow/eco.tcl` and `flow/eco.sh` are to share them once the ECO stage is run again, since any
+  edit to them reruns the ECO. The four SRAM wrappers share their 14-line hook-up to `hjp_sram_port`, since each
   keeps its module name and ports; the four macro models are near copies, one per macro type.
 - **Unscanned flops**: the TAP (asynchronous reset) and the reset synchronizers' first stages, 78 flops,
   stay out of the chains, as the specification's test section says.
