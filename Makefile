@@ -91,7 +91,7 @@ $(BUILD)/5_5_vt.hash: $(BUILD)/5_4_eco.odb FORCE
 	$(call stamp,$< $(BUILD)/5_4_eco.spef flow/vt_swap.tcl flow/stage.tcl $(BACKEND) $(SDC_FILES),)
 
 $(BUILD)/5_6_hold.hash: $(BUILD)/5_5_vt.odb FORCE
-	$(call stamp,$< $(BUILD)/5_4_eco.spef $(wildcard $(BUILD)/5_4_eco_*.guide) flow/hold_fix.sh flow/hold_fix.tcl flow/eco_procs.tcl flow/eco_route.tcl $(BACKEND) $(SDC_FILES),)
+	$(call stamp,$< $(BUILD)/5_4_eco.spef $(wildcard $(BUILD)/5_4_eco_*.guide) $(BUILD)/5_3_route.odb flow/hold_fix.sh flow/hold_fix.tcl flow/eco_procs.tcl flow/eco_route.tcl flow/clock_wires.tcl scripts/clock_wires.py $(BACKEND) $(SDC_FILES),)
 
 $(BUILD)/6_final.hash: $(BUILD)/5_6_hold.odb FORCE
 	$(call stamp,$< flow/final.tcl $(BACKEND),)
@@ -145,7 +145,7 @@ $(BUILD)/5_5_vt.odb: $(BUILD)/5_5_vt.hash
 
 $(BUILD)/5_6_hold.odb: $(BUILD)/5_6_hold.hash
 	$(STAGE_ENV) flow/hold_fix.sh > $(BUILD)/logs/5_6_hold.log 2>&1 || (tail -20 $(BUILD)/logs/5_6_hold.log; false)
-	@grep -E "^before|^after|^nets touched|Number of violations" $(BUILD)/logs/5_6_hold.log | tail -6
+	@grep -E "^before|^after|^nets touched|^clock nets|^nets compared|Number of violations" $(BUILD)/logs/5_6_hold.log | tail -6
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.hash
 	$(STAGE_ENV) $(OPENROAD) flow/final.tcl > $(BUILD)/logs/6_final.log 2>&1 || (tail -20 $(BUILD)/logs/6_final.log; false)

@@ -3,6 +3,10 @@
 # then a detailed route of the nets that it touched (flow/eco_route.tcl), every
 # other net keeping its wires. A pin without access (DRT-1231) puts its net
 # among those routed again, at most three times, as in flow/eco.sh.
+# Around the route, flow/clock_wires.tcl puts the route stage's wires back on
+# the clock nets that the ECO's routes changed and holds every clock net as a
+# special net, which the router does not move; afterwards the clock nets are
+# regular again and their wires are checked unchanged.
 # Environment: BUILD_DIR, THREADS and SDC_FLOW, as the Makefile sets them.
 set -euo pipefail
 flow=$(dirname "$0")
@@ -12,7 +16,10 @@ build=$BUILD_DIR
 out=$build/5_6_hold
 rm -f "${out}_no_access.txt"
 
+CLOCK_WIRES_STEP=reference ECO_OUT=$out "${openroad[@]}" "$flow/clock_wires.tcl"
 ECO_OUT=$out "${openroad[@]}" "$flow/hold_fix.tcl"
+CLOCK_WIRES_STEP=hold ECO_OUT=$out "${openroad[@]}" "$flow/clock_wires.tcl"
+rm -f "$out.odb"
 for attempt in 1 2 3 4; do
   echo "=== hold: route, attempt $attempt"
   if ECO_ROUND=hold ECO_OUT=$out "${openroad[@]}" "$flow/eco_route.tcl" > "${out}_route_$attempt.log" 2>&1; then
@@ -28,3 +35,5 @@ for attempt in 1 2 3 4; do
   echo "$pins" >> "${out}_no_access.txt"
   echo "hold: pins without access, their nets routed again: $(echo "$pins" | tr '\n' ' ')"
 done
+mv "$out.odb" "${out}_routed.odb"
+CLOCK_WIRES_STEP=release ECO_OUT=$out "${openroad[@]}" "$flow/clock_wires.tcl"

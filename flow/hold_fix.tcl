@@ -18,8 +18,11 @@ set_thread_count $::env(THREADS)
 suppress_message STA 1212
 suppress_message STA 1140
 
-# Hold margin in ps beyond the SDC's uncertainty
-set fix_hold_margin 2
+# Hold margin in ps beyond the SDC's uncertainty. 5 ps: the tool notes of
+# the sign-off command ('signoff help closing', asap7) found hold inside a
+# block 4 to 6 ps worse in flat timing at the top than in the block alone.
+# At 2 ps (pass 8's repair session) this session added 34 buffers; at 5 ps, 44.
+set fix_hold_margin 5
 
 foreach flavour $vt_flavours {
   foreach lib [cell_libs $flavour FF] {
