@@ -11,11 +11,16 @@
 # Steps (CLOCK_WIRES_STEP):
 #   reference  the route stage's DEF, whose clock wires were routed whole
 #   hold       put the route stage's wires back on every clock net whose wires
-#              changed, then make each clock net special, its shapes as special
-#              wires: the router keeps other nets clear of them by the kit's
-#              spacing table and never moves them
-#   release    drop the special wires, make the clock nets regular again, and
-#              fail unless their wires are the ones that the hold step left
+#              changed, then make each clock net with wide wires (the trunk
+#              rule's) special, its shapes as special wires: the router keeps
+#              other nets clear of them by the kit's spacing table and never
+#              moves them. Other clock nets stay regular: held as special
+#              wires, their M2 ends met 1,757 markers (mostly end-of-line
+#              keep-out) in the router's first iteration, against 381 in the
+#              ECO's first round
+#   release    drop the special wires, make the held nets regular again, and
+#              fail unless their wires are the ones that the hold step left;
+#              count the other clock nets whose wires the route changed
 
 set build $::env(BUILD_DIR)
 set out $::env(ECO_OUT)
@@ -68,9 +73,16 @@ switch $step {
       }
     }
     write_def ${out}_clock_restored.def
+    set handle [open ${out}_clock_nets.txt w]
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "CLOCK"} {
+        puts $handle [$net getName]
+      }
+    }
+    close $handle
     clock_wires_py compare ${out}_clock_reference.def ${out}_clock_restored.def ${out}_clock_restored.txt
 
-    # Each clock net's shapes as special wires
+    # Each held clock net's shapes as special wires
     set handle [open ${out}_clock.boxes]
     set held {}
     set boxes 0
@@ -145,6 +157,8 @@ switch $step {
     puts "clock nets released: [llength $held]"
     write_def ${out}_clock_after.def
     clock_wires_py compare ${out}_clock_restored.def ${out}_clock_after.def ${out}_clock_held.txt
+    puts "clock nets whose wires the route changed:"
+    clock_wires_py count ${out}_clock_restored.def ${out}_clock_after.def ${out}_clock_nets.txt
     write_db ${out}.odb
   }
   default {
