@@ -18,9 +18,11 @@
 #              wires, their M2 ends met 1,757 markers (mostly end-of-line
 #              keep-out) in the router's first iteration, against 381 in the
 #              ECO's first round
-#   release    drop the special wires, make the held nets regular again, and
-#              fail unless their wires are the ones that the hold step left;
-#              count the other clock nets whose wires the route changed
+#   release    drop the special wires, make the held nets regular again with
+#              the wires that the hold step gave them (the router removes a
+#              special net's regular wires), fail unless they read back the
+#              same, and count the other clock nets whose wires the route
+#              changed
 
 set build $::env(BUILD_DIR)
 set out $::env(ECO_OUT)
@@ -144,6 +146,10 @@ switch $step {
     set handle [open ${out}_clock_held.txt]
     set held [split [string trim [read $handle]] \n]
     close $handle
+    # The router drops the regular wires of special nets (pass 9: all nine held
+    # nets came out with none), so the held wires are read back from the DEF
+    # of the hold step
+    set dropped 0
     foreach name $held {
       set net [$block findNet $name]
       if {$net eq "NULL" || ![$net isSpecial]} {
@@ -153,8 +159,15 @@ switch $step {
         odb::dbSWire_destroy $swire
       }
       $net clearSpecial
+      if {[$net getWire] eq "NULL"} {
+        incr dropped
+      } else {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
-    puts "clock nets released: [llength $held]"
+    puts "clock nets released: [llength $held], $dropped of them without wires after the route"
+    clock_wires_py extract ${out}_clock_restored.def ${out}_clock_held.txt ${out}_clock_release.def
+    read_def -floorplan_initialize ${out}_clock_release.def
     write_def ${out}_clock_after.def
     clock_wires_py compare ${out}_clock_restored.def ${out}_clock_after.def ${out}_clock_held.txt
     puts "clock nets whose wires the route changed:"
