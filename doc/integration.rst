@@ -8,13 +8,13 @@ lines come back on the north edge, and match pairs leave for the DMA writer on t
 port, the TAP and the scan ports are on the south edge, and the core clock enters at the southwest corner.
 The interface specification defines what happens at the ports and registers.
 
-The figures in these notes are from pass 8: ``make signoff`` in a checkout of commit be6eef0, from the
-release 1.0 build's stages up to detailed route, and the full sign-off run with ``--record`` on its final
-layout (run record "Closure passes", section "Pass 8: the incremental ECO and the threshold-voltage swap").
-Each table says which check gave its figures. Outline, budgets and grid are settings of the flow, not
-results. The block is not signed off: hold misses by 1.7 ps at four response inputs, the routing check
-finds five spacing markers beside the clock trunk and the own clock check misses its skew limit by 1.7 ps
-(Open items).
+The figures in these notes are from pass 9: ``make signoff`` in a checkout of commit b7c0aa8 on pass 9's
+layout (pass 8's stages up to the threshold-voltage swap, then the hold stage and final of commit af44860),
+and the full sign-off run with ``--record`` on it (run record "Closure passes", section "Pass 9: the hold
+stage and the held clock trunks"). Each table says which check gave its figures. Outline, budgets and grid
+are settings of the flow, not results. Sign-off passes at level ``hjp``; the project's own clock check
+misses its skew limit by 1.4 ps at the slow corner, so the block is not yet a finished hand-off (Open
+items).
 
 Outline
 -------
@@ -71,21 +71,23 @@ specification limits to 350 ps, and the spread from the earliest to the latest s
 ================================================  ========  ========  ========  =====================
 Figure                                            SS        TT        FF        From
 ================================================  ========  ========  ========  =====================
-``clk`` mean arrival                              251.5 ps  205.4 ps  181.7 ps  sign-off clocks check
-``clk`` port registers off the mean, at most      37.5 ps   33.6 ps   32.1 ps   sign-off clocks check
-``clk`` earliest sink                             221.2 ps  not run   159.3 ps  own clock check
-``clk`` latest sink (insertion delay)             303.2 ps  not run   224.2 ps  own clock check
-``clk`` skew                                      81.9 ps   not run   64.9 ps   own clock check
-``reg_clk`` mean arrival                          140.2 ps  107.9 ps  91.2 ps   sign-off clocks check
-``reg_clk`` port registers off the mean, at most  3.7 ps    2.2 ps    2.1 ps    sign-off clocks check
-``tck`` mean arrival                              132.2 ps  101.7 ps  85.6 ps   sign-off clocks check
-``tck`` port registers off the mean, at most      11.6 ps   5.9 ps    4.8 ps    sign-off clocks check
+``clk`` mean arrival                              251.9 ps  205.7 ps  182.1 ps  sign-off clocks check
+``clk`` port registers off the mean, at most      36.6 ps   32.8 ps   31.6 ps   sign-off clocks check
+``clk`` earliest sink                             221.6 ps  not run   159.5 ps  own clock check
+``clk`` latest sink (insertion delay)             303.0 ps  not run   224.0 ps  own clock check
+``clk`` skew                                      81.4 ps   not run   64.6 ps   own clock check
+``reg_clk`` mean arrival                          140.6 ps  108.2 ps  91.6 ps   sign-off clocks check
+``reg_clk`` port registers off the mean, at most  3.8 ps    2.3 ps    2.2 ps    sign-off clocks check
+``tck`` mean arrival                              133.1 ps  102.3 ps  86.1 ps   sign-off clocks check
+``tck`` port registers off the mean, at most      11.1 ps   6.3 ps    5.3 ps    sign-off clocks check
 ================================================  ========  ========  ========  =====================
 
 The sign-off clocks check times func mode with extracted parasitics and allows port registers 47.15 ps off
 the mean of ``clk``. The own clock check (``make check-clock``) takes every ``clk`` sink (registers, clock
 gates and SRAM clock pins) with extracted parasitics, propagated clocks and no derates, at the slow and fast
-corners only.
+corners only. Its skew is the latest late arrival less the earliest early arrival; midway between each
+sink's early and late arrival, pass 9's sinks span 69.2 ps at SS (run record "Closure passes", section
+"Clock skew on pass 9").
 
 Port budgets
 ------------
@@ -158,13 +160,13 @@ Supply pins  48 per net, one on each of the four M9 straps under each pad
 Feed points  240 per net, five along each of those straps
 ===========  ============================================================
 
-Sign-off's power and ir checks give pass 8's figures on the activity of the workload run (``test=workload``,
+Sign-off's power and ir checks give pass 9's figures on the activity of the workload run (``test=workload``,
 func mode, TT):
 
 ==========================  ==============================================================  =====
-Figure                      Pass 8                                                          Limit
+Figure                      Pass 9                                                          Limit
 ==========================  ==============================================================  =====
-Workload power              86.28 mW                                                        none
+Workload power              86.29 mW                                                        none
 SRAM part of it (estimate)  53.88 mW                                                        none
 Static drop, VDD            1.62% (11.3 mV), at a response register under the north edge    2.4%
 Static drop, VSS            1.77% (12.4 mV), at the upper queue SRAM on the west edge       2.4%
@@ -226,17 +228,14 @@ corner to cover the missing corners.
 Open items
 ----------
 
-In the full sign-off run on pass 8 (run record "Closure passes", section "Pass 8: the incremental ECO and
-the threshold-voltage swap"), setup, slew, capacitance and the port buffers pass at every corner and in
-every mode; hold misses at four response inputs, and the routing check finds five spacing markers beside
-the clock trunk. The block is not signed off. These misses and the project's own stand in the open-item
-list (``signoff/pending``). The views are those of pass 8's layout, so its misses are in them.
+In the full sign-off run on pass 9 (run record "Closure passes", section "Sign-off run on pass 9"), every
+check passes: setup (+3.6 ps at SS), hold (+5.3 ps at FF), slew, capacitance and the port buffers at every
+corner and in every mode, routing, DRC and LVS. The project's own misses stand in the open-item list
+(``signoff/pending``). The views are those of pass 9's layout.
 
 ===========================  ==========================================================================================
-Item                         Pass 8
+Item                         Pass 9
 ===========================  ==========================================================================================
-Hold                         -1.7 ps at FF at 4 endpoints in every mode, the worst at ``rsp_data[365]``'s register
-Routing                      5 M6 spacing markers between the clock trunk's wide wires and two nets that the ECO rerouted
-Clock skew                   81.7 ps at SS by the own clock check (limit 80); sign-off's clocks check passes
+Clock skew                   81.4 ps at SS by the own clock check (limit 80), 64.6 ps at FF; sign-off's clocks check passes
 Shift SDC view               4,839 endpoints behind clock gates with SE held at 1 are untimed in OpenSTA
 ===========================  ==========================================================================================

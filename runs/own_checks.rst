@@ -48,6 +48,11 @@ scripts outside the repository; the commands are those of the make targets.
    * - ``scripts/eco_vs_extract.py`` (an ECO round's estimate against its extraction)
      - an endpoint file whose second slack is not a number
      - ``/tmp/bad_eco.txt:2: slack is not a number: min {b/D} oops``
+   * - ``scripts/clock_wires.py compare`` (the hold stage's clock wires before and after its route)
+     - pass 8's route-stage DEF against its swapped database's DEF, over the 71 clock nets whose wires
+       the ECO's routes had changed
+     - ``nets compared: 71; with other wires: 69`` then ``clock_wires: wires differ on _49345_ ...``
+       (exit status 1); the same DEF against itself gave ``with other wires: 0``
 
 The real design also failed two of them: on pass 1's global-route database the chain check found registers
 whose clock traces to no port and the scan shift simulation found 73,798 of 315,921 checks unknown

@@ -270,3 +270,29 @@ pass 4, whose figures are from extracted parasitics of the routed layout.
      - 68,428
      - 9,685.9 (sign-off's count)
      - `closure.rst`
+   * - Hold stage, first form, on pass 8's swapped database: every clock net held as special wires
+       during the route
+     - 9e2e067
+     - route stopped in its second iteration (1,757 markers after the first, 1,650 at 40% of the
+       second)
+     - 
+     - 
+     - +5.3 (repair session, FF)
+     - 
+     - not finished
+     - 
+     - 
+     - `closure.rst`
+   * - Pass 9: pass 8's stages to the swap stage, hold stage (margin 5 ps, route stage's clock wires
+       put back, trunks held), final; ``make gds`` and ``make signoff THREADS=14``
+     - 3b5c14b (repair, route), af44860 (release step by hand, final, GDS), b7c0aa8 (sign-off)
+     - GDS; full sign-off run with ``--record``: SIGNOFF PASS, 28 checks (a first run, stopped, failed
+       slack and routing only on their stale rows); own clock check 81.4 ps slow
+     - +3.6 (sign-off, SS)
+     - 0
+     - +5.3 (sign-off, FF; -7.6 before the hold stage)
+     - 0
+     - none (router: none after 6 iterations)
+     - 68,472
+     - 9,690.4 (sign-off's count)
+     - `closure.rst`

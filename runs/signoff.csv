@@ -1,16 +1,16 @@
 name,figure,value
 hjp,bench_hop_cycles,4
 hjp,bench_lines_per_cycle,0.824
-hjp,cell_area_um2,9685.9
+hjp,cell_area_um2,9690.39
 hjp,core_area_um2,31057.8
 hjp,die_area_um2,32620.6
 hjp,excepted_endpoints,10140
 hjp,exceptions,30
-hjp,hold_slack_ns,-0.001707
+hjp,hold_slack_ns,0.005273
 hjp,max_delays_ns,0.943
 hjp,period_ns,0.943
-hjp,power_mw,86.2809
-hjp,setup_slack_ns,0.003543
+hjp,power_mw,86.2916
+hjp,setup_slack_ns,0.003646
 hjp,synth_cells,53603
 hjp,timed_endpoints,94524
-hjp,wire_length_um,619436
+hjp,wire_length_um,619781

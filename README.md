@@ -6,19 +6,21 @@ memory, reads the bucket's 64-byte lines through the NIC's RDMA engine with up t
 compares the key with the four slots of every line, follows the chain and streams (probe row ID, build
 row ID) pairs to the DMA writer. It is one flat ASAP7 block on a 943 ps core clock with ten SRAM macros.
 
-![Routed layout of pass 8, GDS](runs/layout_gds.png)
+![Routed layout of pass 9, GDS](runs/layout_gds.png)
 
-**The block is not signed off.** The latest build is pass 8 (`runs/closure.rst`): `make signoff
-THREADS=14` in a checkout of commit be6eef0, from pass 7's stages up to detailed route, through the
-incremental ECO (two rounds that reroute only the nets they touch) and the threshold-voltage swap stage.
-Its full `signoff run signoff/hjp.toml --record` gave SIGNOFF FAIL with 25 checks passed: routing fails on 5
-spacing markers beside the clock trunk, electrical only on its stale pending row (since removed), and slack
-is open. Setup now passes at every corner and in
-every mode, and so do slew, capacitance and the port buffers; hold misses by 1.7 ps at FF at 4 response
-inputs. Of the own checks, the clock check misses its skew limit at the slow corner by 1.7 ps (81.7 ps
-against 80); SLVT share, utilization, chains, scan shift, MBIST through the TAP and the four-state reset
-pass. The open rows are in `signoff/pending` and below. Release 1.0 (pass 7) is described further down. The
-picture is pass 8's GDS (`scripts/gds_png.py`), every layer in KLayout's default colours, text hidden.
+**Sign-off passes on pass 9; the own clock check does not, so the block is not yet a finished hand-off.**
+Pass 9 (`runs/closure.rst`) is pass 8's layout through the hold stage, which repairs hold with the fast
+corner's libraries and, around its route, puts the route stage's wires back on the clock nets that the
+ECO's routes had moved and holds the clock trunks fixed. Its full `signoff run signoff/hjp.toml --record`,
+from `make signoff THREADS=14` in a checkout of commit b7c0aa8, gave **SIGNOFF PASS** at level `hjp`, 28
+checks passed: setup +3.6 ps at SS and hold +5.3 ps at FF in every mode, no slew or capacitance pin over,
+no routing marker. Of the own checks, the clock check misses its skew limit at the slow corner by 1.4 ps
+(81.4 ps against 80; 60 planned), and the shift-mode SDC view fails its consumer check as before; SLVT
+share, utilization, chains, scan shift, MBIST through the TAP and the four-state reset pass. Pass 9 was not
+built from a clean checkout: its stages up to the threshold-voltage swap are pass 8's, and one step of its
+hold stage was run by hand after a fix (below). The open rows are in `signoff/pending` and below. Release
+1.0 (pass 7) is described further down. The picture is pass 9's GDS (`scripts/gds_png.py`), every layer in
+KLayout's default colours, text hidden.
 
 ## RTL freeze
 
@@ -41,59 +43,65 @@ and new register blocks matched on 50,154 random reads. The first timing-driven 
 
 ## Targets and results
 
-Each row names the run that gave its figure. "Pass 8" is `make signoff THREADS=14` in a checkout of commit
-be6eef0, from pass 7's stages up to detailed route, whose full `signoff run signoff/hjp.toml --record --out
-build/signoff/hjp -j 8` wrote `runs/signoff.csv` (`runs/closure.rst`, `runs/excerpts/pass8_signoff.txt`);
-"pass 7" is the release 1.0 build from a clean checkout of commit 666eb65 with `build/` empty; "own checks"
-are the project's scripts on the same layout, run by the same `make signoff`.
+Each row names the run that gave its figure. "Pass 9" is `make signoff THREADS=14` in a checkout of commit
+b7c0aa8 on pass 9's layout (pass 8's stages up to the threshold-voltage swap, then the hold stage and final
+of commit af44860), whose full `signoff run signoff/hjp.toml --record --out build/signoff/hjp -j 8` wrote
+`runs/signoff.csv` (`runs/closure.rst`, `runs/excerpts/pass9_signoff.txt`); "pass 7" is the release 1.0
+build from a clean checkout of commit 666eb65 with `build/` empty; "own checks" are the project's scripts on
+the same layout, run by the same `make signoff`.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Sustained probe rate (`bench_lines_per_cycle`) | at least 0.8 lines per cycle | 0.824 | pass 8, sign-off bench `test=workload` |
-| Response pin to hop request pin (`bench_hop_cycles`) | at most 6 cycles | 4 | pass 8, `test=latency` |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 19 of 20 | pass 8, mutants check |
-| Line and branch coverage | 90% each | 99.79% of lines, 99.57% of branches | pass 8, coverage check |
-| Gate-level bench on the final netlist | passes | passes (24 runs) | pass 8, gatesim check |
+| Sustained probe rate (`bench_lines_per_cycle`) | at least 0.8 lines per cycle | 0.824 | pass 9, sign-off bench `test=workload` |
+| Response pin to hop request pin (`bench_hop_cycles`) | at most 6 cycles | 4 | pass 9, `test=latency` |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 19 of 20 | pass 9, mutants check |
+| Line and branch coverage | 90% each | 99.79% of lines, 99.57% of branches | pass 9, coverage check |
+| Gate-level bench on the final netlist | passes | passes (24 runs) | pass 9, gatesim check |
 | Placed setup slack, func, slow corner, ideal clocks | within 5% of 943 ps (-47 ps) | -13.5 ps, +5.6 ps after the tree's repair | pass 7, `place` and `5_1_cts` reports |
-| Setup and hold in every mode, SS, TT and FF, with OCV | no negative slack | setup met everywhere (+3.5 ps at SS); hold -1.7 ps at FF at 4 response inputs (-3.1 ps in all), met at SS and TT (missed) | pass 8 |
-| Slew, capacitance | Liberty's limits | no pin over at SS, TT or FF; every input port buffered | pass 8 |
-| Insertion delay from the corner pin, every `clk` sink, each corner | at most 350 ps | 311.1 ps slow, 231.5 ps fast | own clock check, pass 8 |
-| Clock skew over every `clk` sink, each corner | at most 80 ps (60 planned) | 81.7 ps slow (missed by 1.7 ps), 64.8 ps fast | same |
-| Clock-pin slew, port registers near the mean arrival | sign-off's clocks check | every item passes: port registers at most 36.3 ps off the mean at SS (limit 47.15), clock-pin slew 43.1 ps at TT (limit 60) | pass 8 |
-| Longest scan chain over the shortest | at most 2% | 0.16% (625 and 624 flops, 16 chains, 1,284 lockup latches) | `make check-chains`, pass 8 |
-| Scan shift through every chain | passes | passes, 361,213 checks | `make scan-shift-final`, pass 8 |
-| Four-state reset simulation | no control output unknown | passes on the RTL and on the routed netlist | `make reset-x`, `make reset-x-final`, pass 8 |
-| MBIST through the TAP on every macro | within 50,000 core cycles on the routed netlist | passes in 19,894 cycles | `make mbist-tap-final`, pass 8 |
-| SLVT share of cells | at most 25% | 2.75% (1,750 of 63,673 cells) | `make check-slvt`, pass 8 |
+| Setup and hold in every mode, SS, TT and FF, with OCV | no negative slack | met everywhere: setup +3.6 ps at SS, hold +5.3 ps at FF (+26.6 ps at SS, +14.8 ps at TT) | pass 9 |
+| Slew, capacitance | Liberty's limits | no pin over at SS, TT or FF; every input port buffered | pass 9 |
+| Insertion delay from the corner pin, every `clk` sink, each corner | at most 350 ps | 303.0 ps slow, 224.0 ps fast | own clock check, pass 9 |
+| Clock skew over every `clk` sink, each corner | at most 80 ps (60 planned) | 81.4 ps slow (missed by 1.4 ps), 64.6 ps fast; the check takes the latest late arrival less the earliest early one (midway arrivals span 69.2 ps) | same |
+| Clock-pin slew, port registers near the mean arrival | sign-off's clocks check | every item passes: port registers at most 36.6 ps off the mean at SS (limit 47.15), clock-pin slew 43.3 ps at TT (limit 60) | pass 9 |
+| Longest scan chain over the shortest | at most 2% | 0.16% (625 and 624 flops, 16 chains, 1,284 lockup latches) | `make check-chains`, pass 9 |
+| Scan shift through every chain | passes | passes, 361,213 checks | `make scan-shift-final`, pass 9 |
+| Four-state reset simulation | no control output unknown | passes on the RTL and on the routed netlist | `make reset-x`, `make reset-x-final`, pass 9 |
+| MBIST through the TAP on every macro | within 50,000 core cycles on the routed netlist | passes in 19,894 cycles | `make mbist-tap-final`, pass 9 |
+| SLVT share of cells | at most 25% | 2.75% (1,750 of 63,717 cells) | `make check-slvt`, pass 9 |
 | Starting utilization | 54% | 54.0% | floorplan |
 | Outline | about 1.4:1, long edges north and south; die at most 32,621 um2 | core 208.386 x 149.040 um, die 212.706 x 153.360 um (32,620.6 um2), fixed at RTL freeze | floorplan; goals check passes |
-| Placed instances | about 50,000 (estimate) | 68,428 before fill (1,823 HB hold buffers, 1,284 lockup latches); 62.07% utilization | pass 8 |
-| Global-route overflow | none | none (28.53% of resources) | pass 7 (pass 8 keeps its global route) |
-| Routing and DRC | no marker | no router marker; lvs and drc pass; routing finds 5 M6 spacing markers beside the clock trunk (missed) | pass 8 |
-| Workload power | | 86.28 mW (sign-off's count; the SRAMs' share rests on typical-only models) | pass 8 |
-| Static IR drop at workload power | at most 2.4% | VDD 1.62% (11.3 mV), VSS 1.77% (12.4 mV) | pass 8 |
+| Placed instances | about 50,000 (estimate) | 68,472 before fill (1,867 HB hold buffers, 1,284 lockup latches); 62.08% utilization | pass 9 |
+| Global-route overflow | none | none (28.53% of resources) | pass 7 (passes 8 and 9 keep its global route) |
+| Routing and DRC | no marker | no router marker; routing, lvs and drc pass | pass 9 |
+| Workload power | | 86.29 mW (sign-off's count; the SRAMs' share rests on typical-only models) | pass 9 |
+| Static IR drop at workload power | at most 2.4% | VDD 1.62% (11.3 mV), VSS 1.77% (12.4 mV) | pass 9 |
 
 ## Open items and known weaknesses
 
-Each has a row in `signoff/pending`; the figures are pass 8's.
+No row of sign-off's checks is open in pass 9. The project's own targets that are missed have rows in
+`signoff/pending`; the figures are pass 9's unless a bullet says otherwise.
 
-- **Hold at the response inputs.** Hold misses by 1.7 ps at FF at 4 endpoints in every mode
-  (`rsp_data[365]` to `responses.arrive_data[365]_reg`). Sign-off times those inputs against the mean clock
-  arrival, which its one-corner session takes at `req_data[54]_reg` (175.6 ps at FF); the flow's sessions
-  load both corners, take the mean at another register (183.4 ps) and read +6.1 ps, so their hold repair
-  saw no miss. The capture registers hang below the late branch `clkbuf_5_15__f_clk`. The hold stage
-  (`flow/hold_fix.tcl`, commit 5669bd7) repairs hold with the fast corner alone; pass 8 predates it, and
-  the stage has not yet been run to GDS (its one route of 68 nets was stopped, `runs/closure.rst`).
-- **Routing markers beside the clock trunk.** Sign-off's routing check finds 5 M6 spacing markers between
-  the trunk's triple-width wires (`clknet_0_clk`, `clknet_2_3_0_clk`) and two nets that the ECO routed again
-  (`_32469_`, `net23712`). The router reported none, and the cause is not traced; sign-off notes that it
-  holds nets with a non-default rule to the LEF's spacing. Pass 7's full route had none.
-- **Clock skew.** 81.7 ps at the slow corner by the own clock check (limit 80, 60 planned), from the
-  north-edge response registers (229.4 ps) to the refetch group behind a split clock gate (311.1 ps). The
-  latest branch runs through `clkbuf_5_13__f_clk`, whose input wire from its parent takes 32.7 ps since the
-  tree stage moved it to its sinks, and then through a clock gate, one stage more than the ungated
-  registers (in pass 7's final layout the gated registers arrived a median 28.2 ps after the others). Four changes to the tree stage were tried and none
-  gave less skew (`runs/closure.rst`, "Clock skew: the latest branch").
+- **Clock skew.** 81.4 ps at the slow corner by the own clock check (limit 80, 60 planned), from
+  `responses.arrive_data[398]_reg` (early arrival 221.6 ps) to `refetch.group_marks[17]_reg` (late arrival
+  303.0 ps). The check takes the latest late arrival less the earliest early one; even with the derates
+  removed the timer's early and late arrivals differ by about 4.5% at each sink (cause in the timer not
+  traced), and midway between them the arrivals span 69.2 ps, the way the tree stage's reports and trials
+  count. Only 6 sinks arrive after 290 ps midway, all behind the split gate `_92531__leaf6` on the branch
+  `clkbuf_5_13__f_clk`, whose 165 sinks arrive about 40 ps after a neighbouring branch's leaf 5.7 um away; in pass
+  7's layout that branch had 32.7 ps of wire into its buffer after the tree stage moved it to its sinks.
+  Four changes to the tree stage were tried and none gave less skew (`runs/closure.rst`, "Clock skew: the
+  latest branch" and "Clock skew on pass 9"). The fix belongs in the tree stage and needs a run from there.
+- **Pass 9's hold stage was not run end to end at one commit.** Its repair and route ran under commit
+  3b5c14b; the release step failed there (the router drops a special net's regular wires), was fixed in
+  commit af44860 and run by hand on the stage's routed database, and the stage's stamp was brought up to
+  date. The route does not depend on the fix, and runs at a pinned thread count repeat, but a rerun of the
+  stage at HEAD has not been shown to give the same database.
+- **The ECO stage still moves clock wires.** Its incremental routes changed the wires of 69 clock nets in
+  pass 8, among them the trunk notch and the spacing markers of pass 8's routing check; the hold stage puts
+  the route stage's wires back on them and holds the nine trunk nets during its own route
+  (`flow/clock_wires.tcl`). The hold stage's route still moved 57 regular clock nets (leaves and gated
+  branches), which the router keeps legal but which the ECO's extraction did not see; sign-off's timing is
+  on the final wires. The same hold belongs in the ECO's route session when that stage is next run.
 - **ECO estimates.** An ECO round's repair judges the nets that it routes again by placement estimates,
   and in pass 8 those routes came out longer in the crowded channels beside the context-store banks: the
   second round saw +10.8 ps and routed to -36.9 ps. The threshold-voltage swap stage, which changes no
@@ -111,7 +119,7 @@ Each has a row in `signoff/pending`; the figures are pass 8's.
   synchronizer's `test_mode` bypass (reachable, not exercised by the bench, which ties `test_mode` low).
 - **Duplicated code**: `flow/eco_procs.tcl` repeats five procedures of `flow/eco.tcl` for the stages after
   the ECO, `flow/hold_fix.tcl` repeats the ECO's locked legalization, and `flow/hold_fix.sh` its route
-  retry loop; `flow/eco.tcl` and `flow/eco.sh` are to share them once the ECO stage is run again, since any
+  retry loop, which the clock wires' hold and release steps (`flow/clock_wires.tcl`) wrap; `flow/eco.tcl` and `flow/eco.sh` are to share them once the ECO stage is run again, since any
   edit to them reruns the ECO. The four SRAM wrappers share their 14-line hook-up to `hjp_sram_port`, since each
   keeps its module name and ports; the four macro models are near copies, one per macro type.
 - **Unscanned flops**: the TAP (asynchronous reset) and the reset synchronizers' first stages, 78 flops,
@@ -184,7 +192,7 @@ as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: `signoff run signoff/hjp.toml --only lock,design,bench,mutants,coverage`, the reference model's self-test, the reset X simulation, the flow through global placement with its checks and the floorplan check, and `signoff run --early` on the placed database (about 15 minutes) |
-| `make` | RTL to GDS in `build/hjp/`: synthesis, floorplan, scan flops, power grid, placement, scan stitching, clock tree and repair, global route and repair, detailed route, ECO rounds against extracted parasitics (only the nets they touch routed again), threshold-voltage swap, hold repair at the fast corner, fill, netlists, DEF and GDS; a stage reruns only when the contents of what it reads change |
+| `make` | RTL to GDS in `build/hjp/`: synthesis, floorplan, scan flops, power grid, placement, scan stitching, clock tree and repair, global route and repair, detailed route, ECO rounds against extracted parasitics (only the nets they touch routed again), threshold-voltage swap, hold repair at the fast corner (its route with the clock trunks held and the route stage's clock wires put back), fill, netlists, DEF and GDS; a stage reruns only when the contents of what it reads change |
 | `make signoff` | `make`, then the full `signoff run signoff/hjp.toml --record` on the build's netlist and layout (it writes `runs/signoff.csv`), with the own checks below and the hand-off views and their checks beside it; it fails if any of them fails |
 | `make views` | The hand-off views of the final database in `build/hjp/views/` (next section) |
 | `make check-views` | A consumer check of each view: LEF against GDS and DEF, Liberty arcs against flat timing at the ports, each SDC read alone, the chains traced in the netlist |
