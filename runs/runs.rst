@@ -296,3 +296,15 @@ pass 4, whose figures are from extracted parasitics of the routed layout.
      - 68,472
      - 9,690.4 (sign-off's count)
      - `closure.rst`
+   * - Pass 9 again: pass 8's stages to the swap stage, hold stage and final in a fresh checkout;
+       ``make gds THREADS=14``
+     - 586ca98
+     - GDS; final DEF and netlist equal to pass 9's, GDS equal but for its date records (no sign-off run)
+     - 
+     - 
+     - +5.3 (repair session, FF)
+     - 
+     - none (router)
+     - 68,472
+     - 
+     - `closure.rst`

@@ -10,17 +10,17 @@ row ID) pairs to the DMA writer. It is one flat ASAP7 block on a 943 ps core clo
 
 **Sign-off passes on pass 9; the own clock check does not, so the block is not yet a finished hand-off.**
 Pass 9 (`runs/closure.rst`) is pass 8's layout through the hold stage, which repairs hold with the fast
-corner's libraries and, around its route, puts the route stage's wires back on the clock nets that the
-ECO's routes had moved and holds the clock trunks fixed. Its full `signoff run signoff/hjp.toml --record`,
-from `make signoff THREADS=14` in a checkout of commit b7c0aa8, gave **SIGNOFF PASS** at level `hjp`, 28
-checks passed: setup +3.6 ps at SS and hold +5.3 ps at FF in every mode, no slew or capacitance pin over,
-no routing marker. Of the own checks, the clock check misses its skew limit at the slow corner by 1.4 ps
-(81.4 ps against 80; 60 planned), and the shift-mode SDC view fails its consumer check as before; SLVT
-share, utilization, chains, scan shift, MBIST through the TAP and the four-state reset pass. Pass 9 was not
-built from a clean checkout: its stages up to the threshold-voltage swap are pass 8's, and one step of its
-hold stage was run by hand after a fix (below). The open rows are in `signoff/pending` and below. Release
-1.0 (pass 7) is described further down. The picture is pass 9's GDS (`scripts/gds_png.py`), every layer in
-KLayout's default colours, text hidden.
+corner's libraries and, around its route, puts the route stage's wires back on the clock nets that the ECO's
+routes had moved and holds the clock trunks fixed. Its full `signoff run signoff/hjp.toml --record`, from
+`make signoff THREADS=14` in a checkout of commit b7c0aa8, gave **SIGNOFF PASS** at level `hjp`, 28 checks
+passed: setup +3.6 ps at SS and hold +5.3 ps at FF in every mode, no slew or capacitance pin over, no
+routing marker. Of the own checks, the clock check misses its skew limit at the slow corner by 1.4 ps (81.4
+ps against 80; 60 planned), and the shift-mode SDC view fails its consumer check as before; SLVT share,
+utilization, chains, scan shift, MBIST through the TAP and the four-state reset pass. Pass 9 was not built
+from a clean checkout: its stages up to the threshold-voltage swap are pass 8's; its hold stage and final
+were rerun at commit 586ca98 with the same result (below). The open rows are in `signoff/pending` and below.
+Release 1.0 (pass 7) is described further down. The picture is pass 9's GDS (`scripts/gds_png.py`), every
+layer in KLayout's default colours, text hidden.
 
 ## RTL freeze
 
@@ -91,11 +91,11 @@ No row of sign-off's checks is open in pass 9. The project's own targets that ar
   7's layout that branch had 32.7 ps of wire into its buffer after the tree stage moved it to its sinks.
   Four changes to the tree stage were tried and none gave less skew (`runs/closure.rst`, "Clock skew: the
   latest branch" and "Clock skew on pass 9"). The fix belongs in the tree stage and needs a run from there.
-- **Pass 9's hold stage was not run end to end at one commit.** Its repair and route ran under commit
-  3b5c14b; the release step failed there (the router drops a special net's regular wires), was fixed in
-  commit af44860 and run by hand on the stage's routed database, and the stage's stamp was brought up to
-  date. The route does not depend on the fix, and runs at a pinned thread count repeat, but a rerun of the
-  stage at HEAD has not been shown to give the same database.
+- **Pass 9's hold stage was fixed between its route and its last step.** Its release step failed under
+  commit 3b5c14b (the router drops a special net's regular wires), was fixed in commit af44860 and run by
+  hand on the stage's routed database. A rerun of `make gds THREADS=14` from pass 8's stages at commit
+  586ca98 then gave the same final DEF and netlist, and a GDS equal but for its date records
+  (`runs/closure.rst`, "Pass 9").
 - **The ECO stage still moves clock wires.** Its incremental routes changed the wires of 69 clock nets in
   pass 8, among them the trunk notch and the spacing markers of pass 8's routing check; the hold stage puts
   the route stage's wires back on them and holds the nine trunk nets during its own route
