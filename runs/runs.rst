@@ -308,3 +308,15 @@ pass 4, whose figures are from extracted parasitics of the routed layout.
      - 68,472
      - 
      - `closure.rst`
+   * - Skew trials on pass 9's stages, judged at global route: branch buffers moved to a driver on their
+       side of a macro; the trunk rule on the level-3 nets; clock nets on M4 to M8
+     - 187eed6 with the patches of ``runs/trials/`` (``build`` folders outside the checkout)
+     - global route after repair
+     - -59.0 / -74.4 / +34.0 (global route)
+     - -0.27 / -0.26 / 0
+     - +9.5 / +7.8 / +9.4 (global route)
+     - 
+     - not run
+     - 
+     - 
+     - `closure.rst`: own check's skew 89.4 / 83.1 / 80.1 ps slow against 83.2 at pass 9's global route

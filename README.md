@@ -83,14 +83,18 @@ No row of sign-off's checks is open in pass 9. The project's own targets that ar
 
 - **Clock skew.** 81.4 ps at the slow corner by the own clock check (limit 80, 60 planned), from
   `responses.arrive_data[398]_reg` (early arrival 221.6 ps) to `refetch.group_marks[17]_reg` (late arrival
-  303.0 ps). The check takes the latest late arrival less the earliest early one; even with the derates
-  removed the timer's early and late arrivals differ by about 4.5% at each sink (cause in the timer not
-  traced), and midway between them the arrivals span 69.2 ps, the way the tree stage's reports and trials
-  count. Only 6 sinks arrive after 290 ps midway, all behind the split gate `_92531__leaf6` on the branch
-  `clkbuf_5_13__f_clk`, whose 165 sinks arrive about 40 ps after a neighbouring branch's leaf 5.7 um away; in pass
-  7's layout that branch had 32.7 ps of wire into its buffer after the tree stage moved it to its sinks.
-  Four changes to the tree stage were tried and none gave less skew (`runs/closure.rst`, "Clock skew: the
-  latest branch" and "Clock skew on pass 9"). The fix belongs in the tree stage and needs a run from there.
+  303.0 ps). The check takes the latest late arrival less the earliest early one. The gap between a sink's
+  early and late arrival (about 4.5%) is the kit's Liberty pin-capacitance ranges, whose low ends the timer
+  takes for early arrivals: with the ranges taken out of a scratch copy of the Liberty the two are equal.
+  The late sinks are the two branches behind `clknet_3_3_0_clk`, a net whose route runs 125 um round
+  context-store bank 0 for 45 um of distance, which costs those 430 sinks 27 ps; with that net estimated
+  straight the check would read 77.8 ps. Seven changes to the tree and global route stages were tried and
+  none was kept (`runs/closure.rst`, "Clock skew: the latest branch" and "Clock skew: the early-late gap
+  and the wire round the context store"). The three aimed at the detour each moved a detour onto another
+  clock net that crosses a bank, or raised insertion: routing the clock on M4 to M8 read 80.1 ps at global
+  route (83.2 ps for pass 9's) with 335.6 ps of insertion (305.9 ps) and has not been routed. What limits
+  the skew is the global route of the clock nets over the two context-store banks, where M6 is the only
+  horizontal layer.
 - **Pass 9's hold stage was fixed between its route and its last step.** Its release step failed under
   commit 3b5c14b (the router drops a special net's regular wires), was fixed in commit af44860 and run by
   hand on the stage's routed database. A rerun of `make gds THREADS=14` from pass 8's stages at commit
