@@ -309,7 +309,7 @@ pass 4, whose figures are from extracted parasitics of the routed layout.
      - 
      - `closure.rst`
    * - Skew trials on pass 9's stages, judged at global route: branch buffers moved to a driver on their
-       side of a macro; the trunk rule on the level-3 nets; clock nets on M4 to M8
+       side of a macro; the trunk rule on the level-3 nets; the clock's layer range to M8
      - 187eed6 with the patches of ``runs/trials/`` (``build`` folders outside the checkout)
      - global route after repair
      - -59.0 / -74.4 / +34.0 (global route)

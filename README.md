@@ -91,10 +91,10 @@ No row of sign-off's checks is open in pass 9. The project's own targets that ar
   straight the check would read 77.8 ps. Seven changes to the tree and global route stages were tried and
   none was kept (`runs/closure.rst`, "Clock skew: the latest branch" and "Clock skew: the early-late gap
   and the wire round the context store"). The three aimed at the detour each moved a detour onto another
-  clock net that crosses a bank, or raised insertion: routing the clock on M4 to M8 read 80.1 ps at global
-  route (83.2 ps for pass 9's) with 335.6 ps of insertion (305.9 ps) and has not been routed. What limits
-  the skew is the global route of the clock nets over the two context-store banks, where M6 is the only
-  horizontal layer.
+  clock net that crosses a bank, or raised insertion; the least skew at global route, 80.1 ps against 83.2
+  ps for pass 9's, came from widening the clock's layer range to M8, which put no clock wire on M8 but let
+  261 signal nets onto it, and raised insertion to 335.6 ps. What limits the skew is the global route of
+  the clock nets over the two context-store banks, where M6 is the only horizontal layer.
 - **Pass 9's hold stage was fixed between its route and its last step.** Its release step failed under
   commit 3b5c14b (the router drops a special net's regular wires), was fixed in commit af44860 and run by
   hand on the stage's routed database. A rerun of `make gds THREADS=14` from pass 8's stages at commit
