@@ -320,3 +320,15 @@ pass 4, whose figures are from extracted parasitics of the routed layout.
      - 
      - 
      - `closure.rst`: own check's skew 89.4 / 83.1 / 80.1 ps slow against 83.2 at pass 9's global route
+   * - Signal nets allowed on M8 (M8 given M7's capacitance in the estimates), global route stage on pass
+       9's tree
+     - 669ead3 with ``runs/trials/signal_m8.patch`` (a ``build`` folder outside the checkout)
+     - global route after repair
+     - +33.5 (global route)
+     - 0
+     - +7.9 (global route)
+     - 0
+     - not run
+     - 67,702
+     - 
+     - `closure.rst`: own check's skew 84.5 ps slow; setup lead, not routed

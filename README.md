@@ -95,6 +95,12 @@ No row of sign-off's checks is open in pass 9. The project's own targets that ar
   ps for pass 9's, came from widening the clock's layer range to M8, which put no clock wire on M8 but let
   261 signal nets onto it, and raised insertion to 335.6 ps. What limits the skew is the global route of
   the clock nets over the two context-store banks, where M6 is the only horizontal layer.
+- **Setup margin.** Setup is met by 3.6 ps at SS, after two ECO rounds and the threshold-voltage swap.
+  Much of what the repair fights is the nets that cross the two context-store banks on M6, the only
+  horizontal layer over them: a global-route trial that let signal nets use M8 between the power straps
+  met setup by +33.5 ps at global route, against -14.2 ps for pass 9's, with M8 given M7's capacitance in
+  the estimates since the kit gives it none. It has not been routed in detail or extracted
+  (`runs/closure.rst`, "Clock skew: the early-late gap and the wire round the context store").
 - **Pass 9's hold stage was fixed between its route and its last step.** Its release step failed under
   commit 3b5c14b (the router drops a special net's regular wires), was fixed in commit af44860 and run by
   hand on the stage's routed database. A rerun of `make gds THREADS=14` from pass 8's stages at commit
