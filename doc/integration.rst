@@ -8,13 +8,13 @@ lines come back on the north edge, and match pairs leave for the DMA writer on t
 port, the TAP and the scan ports are on the south edge, and the core clock enters at the southwest corner.
 The interface specification defines what happens at the ports and registers.
 
-The figures in these notes are from pass 9: ``make signoff`` in a checkout of commit b7c0aa8 on pass 9's
-layout (pass 8's stages up to the threshold-voltage swap, then the hold stage and final of commit af44860),
-and the full sign-off run with ``--record`` on it (run record "Closure passes", section "Pass 9: the hold
-stage and the held clock trunks"). Each table says which check gave its figures. Outline, budgets and grid
-are settings of the flow, not results. Sign-off passes at level ``hjp``; the project's own clock check
-misses its skew limit by 1.4 ps at the slow corner, so the block is not yet a finished hand-off (Open
-items).
+The figures in these notes are from pass 10: ``make signoff THREADS=14`` in a clean checkout of commit
+187eed6 with ``build/`` empty, and the full sign-off run with ``--record`` in it (run record "Closure
+passes", section "Pass 10: the clean-checkout build"). Its layout is byte for byte pass 9's and its figures
+equal pass 9's, so the sections below that cite pass 9's records hold for it. Each table says which check
+gave its figures. Outline, budgets and grid are settings of the flow, not results. Sign-off passes at level
+``hjp``; the project's own clock check misses its skew limit by 1.4 ps at the slow corner, so the block is
+not yet a finished hand-off (Open items).
 
 Outline
 -------
@@ -85,7 +85,9 @@ Figure                                            SS        TT        FF        
 The sign-off clocks check times func mode with extracted parasitics and allows port registers 47.15 ps off
 the mean of ``clk``. The own clock check (``make check-clock``) takes every ``clk`` sink (registers, clock
 gates and SRAM clock pins) with extracted parasitics, propagated clocks and no derates, at the slow and fast
-corners only. Its skew is the latest late arrival less the earliest early arrival; midway between each
+corners only. Its skew is the latest late arrival less the earliest early arrival, the early ones taken
+with the low ends of the kit's Liberty pin-capacitance ranges (run record "Closure passes", section "Clock
+skew: the early-late gap and the wire round the context store"); midway between each
 sink's early and late arrival, pass 9's sinks span 69.2 ps at SS (run record "Closure passes", section
 "Clock skew on pass 9").
 
@@ -160,11 +162,11 @@ Supply pins  48 per net, one on each of the four M9 straps under each pad
 Feed points  240 per net, five along each of those straps
 ===========  ============================================================
 
-Sign-off's power and ir checks give pass 9's figures on the activity of the workload run (``test=workload``,
+Sign-off's power and ir checks give pass 10's figures on the activity of the workload run (``test=workload``,
 func mode, TT):
 
 ==========================  ==============================================================  =====
-Figure                      Pass 9                                                          Limit
+Figure                      Pass 10                                                         Limit
 ==========================  ==============================================================  =====
 Workload power              86.29 mW                                                        none
 SRAM part of it (estimate)  53.88 mW                                                        none
@@ -228,13 +230,14 @@ corner to cover the missing corners.
 Open items
 ----------
 
-In the full sign-off run on pass 9 (run record "Closure passes", section "Sign-off run on pass 9"), every
-check passes: setup (+3.6 ps at SS), hold (+5.3 ps at FF), slew, capacitance and the port buffers at every
-corner and in every mode, routing, DRC and LVS. The project's own misses stand in the open-item list
-(``signoff/pending``). The views are those of pass 9's layout.
+In the full sign-off run of pass 10 (run record "Closure passes", section "Pass 10: the clean-checkout
+build"), as in pass 9's, every check passes: setup (+3.6 ps at SS), hold (+5.3 ps at FF), slew,
+capacitance and the port buffers at every corner and in every mode, routing, DRC and LVS. The project's
+own misses stand in the open-item list (``signoff/pending``). The views are those of pass 10's layout,
+which is pass 9's.
 
 ===========================  ==========================================================================================
-Item                         Pass 9
+Item                         Pass 10
 ===========================  ==========================================================================================
 Clock skew                   81.4 ps at SS by the own clock check (limit 80), 64.6 ps at FF; sign-off's clocks check passes
 Shift SDC view               4,839 endpoints behind clock gates with SE held at 1 are untimed in OpenSTA

@@ -332,3 +332,15 @@ pass 4, whose figures are from extracted parasitics of the routed layout.
      - 67,702
      - 
      - `closure.rst`: own check's skew 84.5 ps slow; setup lead, not routed
+   * - Pass 10: ``make signoff THREADS=14`` in a clean checkout with ``build/`` empty
+     - 187eed6
+     - GDS; full sign-off run with ``--record``: SIGNOFF PASS, 28 checks; final DEF and netlist byte for
+       byte pass 9's; own clock check 81.4 ps slow
+     - +3.6 (sign-off, SS)
+     - 0
+     - +5.3 (sign-off, FF)
+     - 0
+     - none (router: none after the hold stage's second try)
+     - 68,472
+     - 9,690.4 (sign-off's count)
+     - `closure.rst`

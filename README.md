@@ -6,21 +6,21 @@ memory, reads the bucket's 64-byte lines through the NIC's RDMA engine with up t
 compares the key with the four slots of every line, follows the chain and streams (probe row ID, build
 row ID) pairs to the DMA writer. It is one flat ASAP7 block on a 943 ps core clock with ten SRAM macros.
 
-![Routed layout of pass 9, GDS](runs/layout_gds.png)
+![Routed layout of pass 10, GDS](runs/layout_gds.png)
 
-**Sign-off passes on pass 9; the own clock check does not, so the block is not yet a finished hand-off.**
-Pass 9 (`runs/closure.rst`) is pass 8's layout through the hold stage, which repairs hold with the fast
-corner's libraries and, around its route, puts the route stage's wires back on the clock nets that the ECO's
-routes had moved and holds the clock trunks fixed. Its full `signoff run signoff/hjp.toml --record`, from
-`make signoff THREADS=14` in a checkout of commit b7c0aa8, gave **SIGNOFF PASS** at level `hjp`, 28 checks
-passed: setup +3.6 ps at SS and hold +5.3 ps at FF in every mode, no slew or capacitance pin over, no
-routing marker. Of the own checks, the clock check misses its skew limit at the slow corner by 1.4 ps (81.4
-ps against 80; 60 planned), and the shift-mode SDC view fails its consumer check as before; SLVT share,
-utilization, chains, scan shift, MBIST through the TAP and the four-state reset pass. Pass 9 was not built
-from a clean checkout: its stages up to the threshold-voltage swap are pass 8's; its hold stage and final
-were rerun at commit 586ca98 with the same result (below). The open rows are in `signoff/pending` and below.
-Release 1.0 (pass 7) is described further down. The picture is pass 9's GDS (`scripts/gds_png.py`), every
-layer in KLayout's default colours, text hidden.
+**Sign-off passes on a clean-checkout build; the own clock check does not, so the block is not yet a
+finished hand-off.** Pass 10 (`runs/closure.rst`, "Pass 10: the clean-checkout build") is `make signoff
+THREADS=14` in a fresh clone of commit 187eed6 with `build/` empty: synthesis to GDS, then the full
+`signoff run signoff/hjp.toml --record` and the own checks. It gave **SIGNOFF PASS** at level `hjp`, 28
+checks passed: setup +3.6 ps at SS and hold +5.3 ps at FF in every mode, no slew or capacitance pin over,
+no routing marker. Its final DEF and netlist are byte for byte pass 9's, which was built from stages of
+several commits, and every sign-off figure equals pass 9's. Of the own checks, the clock check misses its
+skew limit at the slow corner by 1.4 ps (81.4 ps against 80; 60 planned), and the shift-mode SDC view
+fails its consumer check as before; SLVT share, utilization, chains, scan shift, MBIST through the TAP,
+the four-state reset, the bumps and the views pass. The open rows are in `signoff/pending` and below. The
+commits after 187eed6 change records only (`runs/`, this file, `signoff/pending`). Release 1.0 (pass 7) is
+described further down. The picture is pass 10's GDS (`scripts/gds_png.py`), every layer in KLayout's
+default colours, text hidden.
 
 ## RTL freeze
 
@@ -43,43 +43,43 @@ and new register blocks matched on 50,154 random reads. The first timing-driven 
 
 ## Targets and results
 
-Each row names the run that gave its figure. "Pass 9" is `make signoff THREADS=14` in a checkout of commit
-b7c0aa8 on pass 9's layout (pass 8's stages up to the threshold-voltage swap, then the hold stage and final
-of commit af44860), whose full `signoff run signoff/hjp.toml --record --out build/signoff/hjp -j 8` wrote
-`runs/signoff.csv` (`runs/closure.rst`, `runs/excerpts/pass9_signoff.txt`); "pass 7" is the release 1.0
-build from a clean checkout of commit 666eb65 with `build/` empty; "own checks" are the project's scripts on
-the same layout, run by the same `make signoff`.
+Each row names the run that gave its figure. "Pass 10" is `make signoff THREADS=14` in a clean checkout of
+commit 187eed6 with `build/` empty, whose full `signoff run signoff/hjp.toml --record --out
+build/signoff/hjp -j 8` wrote `runs/signoff.csv` (`runs/closure.rst`, `runs/excerpts/pass10_signoff.txt`);
+its layout and every figure below equal pass 9's. "Pass 7" is the release 1.0 build from a clean checkout
+of commit 666eb65 with `build/` empty; "own checks" are the project's scripts on the same layout, run by
+the same `make signoff`.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Sustained probe rate (`bench_lines_per_cycle`) | at least 0.8 lines per cycle | 0.824 | pass 9, sign-off bench `test=workload` |
-| Response pin to hop request pin (`bench_hop_cycles`) | at most 6 cycles | 4 | pass 9, `test=latency` |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 19 of 20 | pass 9, mutants check |
-| Line and branch coverage | 90% each | 99.79% of lines, 99.57% of branches | pass 9, coverage check |
-| Gate-level bench on the final netlist | passes | passes (24 runs) | pass 9, gatesim check |
-| Placed setup slack, func, slow corner, ideal clocks | within 5% of 943 ps (-47 ps) | -13.5 ps, +5.6 ps after the tree's repair | pass 7, `place` and `5_1_cts` reports |
-| Setup and hold in every mode, SS, TT and FF, with OCV | no negative slack | met everywhere: setup +3.6 ps at SS, hold +5.3 ps at FF (+26.6 ps at SS, +14.8 ps at TT) | pass 9 |
-| Slew, capacitance | Liberty's limits | no pin over at SS, TT or FF; every input port buffered | pass 9 |
-| Insertion delay from the corner pin, every `clk` sink, each corner | at most 350 ps | 303.0 ps slow, 224.0 ps fast | own clock check, pass 9 |
+| Sustained probe rate (`bench_lines_per_cycle`) | at least 0.8 lines per cycle | 0.824 | pass 10, sign-off bench `test=workload` |
+| Response pin to hop request pin (`bench_hop_cycles`) | at most 6 cycles | 4 | pass 10, `test=latency` |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 19 of 20 | pass 10, mutants check |
+| Line and branch coverage | 90% each | 99.79% of lines, 99.57% of branches | pass 10, coverage check |
+| Gate-level bench on the final netlist | passes | passes (24 runs) | pass 10, gatesim check |
+| Placed setup slack, func, slow corner, ideal clocks | within 5% of 943 ps (-47 ps) | -13.5 ps, +5.6 ps after the tree's repair | pass 10 (as pass 7), `place` and `5_1_cts` reports |
+| Setup and hold in every mode, SS, TT and FF, with OCV | no negative slack | met everywhere: setup +3.6 ps at SS, hold +5.3 ps at FF (+26.6 ps at SS, +14.8 ps at TT) | pass 10 |
+| Slew, capacitance | Liberty's limits | no pin over at SS, TT or FF; every input port buffered | pass 10 |
+| Insertion delay from the corner pin, every `clk` sink, each corner | at most 350 ps | 303.0 ps slow, 224.0 ps fast | own clock check, pass 10 |
 | Clock skew over every `clk` sink, each corner | at most 80 ps (60 planned) | 81.4 ps slow (missed by 1.4 ps), 64.6 ps fast; the check takes the latest late arrival less the earliest early one (midway arrivals span 69.2 ps) | same |
-| Clock-pin slew, port registers near the mean arrival | sign-off's clocks check | every item passes: port registers at most 36.6 ps off the mean at SS (limit 47.15), clock-pin slew 43.3 ps at TT (limit 60) | pass 9 |
-| Longest scan chain over the shortest | at most 2% | 0.16% (625 and 624 flops, 16 chains, 1,284 lockup latches) | `make check-chains`, pass 9 |
-| Scan shift through every chain | passes | passes, 361,213 checks | `make scan-shift-final`, pass 9 |
-| Four-state reset simulation | no control output unknown | passes on the RTL and on the routed netlist | `make reset-x`, `make reset-x-final`, pass 9 |
-| MBIST through the TAP on every macro | within 50,000 core cycles on the routed netlist | passes in 19,894 cycles | `make mbist-tap-final`, pass 9 |
-| SLVT share of cells | at most 25% | 2.75% (1,750 of 63,717 cells) | `make check-slvt`, pass 9 |
+| Clock-pin slew, port registers near the mean arrival | sign-off's clocks check | every item passes: port registers at most 36.6 ps off the mean at SS (limit 47.15), clock-pin slew 43.3 ps at TT (limit 60) | pass 10 |
+| Longest scan chain over the shortest | at most 2% | 0.16% (625 and 624 flops, 16 chains, 1,284 lockup latches) | `make check-chains`, pass 10 |
+| Scan shift through every chain | passes | passes, 361,213 checks | `make scan-shift-final`, pass 10 |
+| Four-state reset simulation | no control output unknown | passes on the RTL and on the routed netlist | `make reset-x` (CI, commit 42e9a95), `make reset-x-final` (pass 10) |
+| MBIST through the TAP on every macro | within 50,000 core cycles on the routed netlist | passes in 19,894 cycles | `make mbist-tap-final`, pass 10 |
+| SLVT share of cells | at most 25% | 2.75% (1,750 of 63,717 cells) | `make check-slvt`, pass 10 |
 | Starting utilization | 54% | 54.0% | floorplan |
 | Outline | about 1.4:1, long edges north and south; die at most 32,621 um2 | core 208.386 x 149.040 um, die 212.706 x 153.360 um (32,620.6 um2), fixed at RTL freeze | floorplan; goals check passes |
-| Placed instances | about 50,000 (estimate) | 68,472 before fill (1,867 HB hold buffers, 1,284 lockup latches); 62.08% utilization | pass 9 |
-| Global-route overflow | none | none (28.53% of resources) | pass 7 (passes 8 and 9 keep its global route) |
-| Routing and DRC | no marker | no router marker; routing, lvs and drc pass | pass 9 |
-| Workload power | | 86.29 mW (sign-off's count; the SRAMs' share rests on typical-only models) | pass 9 |
-| Static IR drop at workload power | at most 2.4% | VDD 1.62% (11.3 mV), VSS 1.77% (12.4 mV) | pass 9 |
+| Placed instances | about 50,000 (estimate) | 68,472 before fill (1,867 HB hold buffers, 1,284 lockup latches); 62.08% utilization | pass 10 |
+| Global-route overflow | none | none (28.53% of resources) | pass 10 (its global route guides equal pass 7's) |
+| Routing and DRC | no marker | no router marker; routing, lvs and drc pass | pass 10 |
+| Workload power | | 86.29 mW (sign-off's count; the SRAMs' share rests on typical-only models) | pass 10 |
+| Static IR drop at workload power | at most 2.4% | VDD 1.62% (11.3 mV), VSS 1.77% (12.4 mV) | pass 10 |
 
 ## Open items and known weaknesses
 
-No row of sign-off's checks is open in pass 9. The project's own targets that are missed have rows in
-`signoff/pending`; the figures are pass 9's unless a bullet says otherwise.
+No row of sign-off's checks is open in pass 10. The project's own targets that are missed have rows in
+`signoff/pending`; the figures are pass 10's (equal to pass 9's) unless a bullet says otherwise.
 
 - **Clock skew.** 81.4 ps at the slow corner by the own clock check (limit 80, 60 planned), from
   `responses.arrive_data[398]_reg` (early arrival 221.6 ps) to `refetch.group_marks[17]_reg` (late arrival
@@ -101,11 +101,6 @@ No row of sign-off's checks is open in pass 9. The project's own targets that ar
   met setup by +33.5 ps at global route, against -14.2 ps for pass 9's, with M8 given M7's capacitance in
   the estimates since the kit gives it none. It has not been routed in detail or extracted
   (`runs/closure.rst`, "Clock skew: the early-late gap and the wire round the context store").
-- **Pass 9's hold stage was fixed between its route and its last step.** Its release step failed under
-  commit 3b5c14b (the router drops a special net's regular wires), was fixed in commit af44860 and run by
-  hand on the stage's routed database. A rerun of `make gds THREADS=14` from pass 8's stages at commit
-  586ca98 then gave the same final DEF and netlist, and a GDS equal but for its date records
-  (`runs/closure.rst`, "Pass 9").
 - **The ECO stage still moves clock wires.** Its incremental routes changed the wires of 69 clock nets in
   pass 8, among them the trunk notch and the spacing markers of pass 8's routing check; the hold stage puts
   the route stage's wires back on them and holds the nine trunk nets during its own route
