@@ -101,7 +101,10 @@ What a reset of one domain does alone:
    the MBIST result. A running MBIST aborts, which sets STATUS.needs_reset. Reaching Test-Logic-Reset
    through ``tms`` has the same effect on MBIST_CTRL.start.
 
-In ``test_mode`` the synchronizers are bypassed and the pins reset the logic directly.
+In ``test_mode`` the synchronizers and the port registers are bypassed. The logic is held in reset at
+every core edge at which the pin is low and runs from the first edge at which it is high. The ports stay
+open, so the handshake outputs, which come from registers that reset, are low from the edge after the
+first edge that samples the pin low until the logic runs.
 
 Ports
 -----
@@ -218,8 +221,9 @@ straight to the output, or when staging, which holds 256 beats, has room and hol
 batch. A beat of the next batch has a place when staging has room.
 
 A line that cannot complete parks or is dropped. Parking holds 64 lines. It is a pool, not a FIFO: a line
-takes any free entry, and parked lines are tried again in round robin in the cycles that arriving lines
-leave free, and complete in any order. A parked line is decided on its stored key matches rather than on
+takes any free entry, and parked lines complete in any order. In each cycle in which no line arrives and none parks,
+one parked line is read back and decided, in round robin over the occupied entries, so a parked line that
+can complete does so within 64 such cycles. A parked line is decided on its stored key matches rather than on
 its valid slots, and one that still cannot complete stays where it is. A line may park when its probe
 holds a long-chain reservation (below), or when it belongs to the batch at the output and the lines
 parked without a reservation plus the reservations held are fewer than 64. Any other line is dropped

@@ -41,6 +41,7 @@ module hjp_tb;
   logic         tdi;
   logic         tdo;
   logic [15:0]  scan_out;
+  logic         test_mode;
 
   string test_name;
   int seed;
@@ -81,7 +82,7 @@ module hjp_tb;
     .tdi(tdi),
     .tdo(tdo),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(16'h0000),
     .scan_out(scan_out)
   );
@@ -708,7 +709,71 @@ module hjp_tb;
     $display("stall: %0d refetches with every context in use", head_requests - tuples_taken - refetches_before);
     if (head_requests - tuples_taken - refetches_before < 100)
       fail($sformatf("only %0d refetches with every context in use", head_requests - tuples_taken - refetches_before));
+    case_parked_partial_beat();
     check_end(1'b0);
+  endtask
+
+  // A parked line whose stored matches and the pairs already held make fewer than four needs no place
+  // for a beat, so it completes while the output stalls and staging is full
+  task automatic case_parked_partial_beat();
+    logic [63:0] keys[$];
+    logic [63:0] key;
+    logic [63:0] watched;
+    longint give_up;
+    longint stall_end;
+
+    rtt_min = 600;
+    rtt_max = 600;
+    ready_mode = 0;
+    sink_mode = 2;
+
+    // Four pairs a line: the output register and staging's 256 beats fill, and the rest park
+    for (int i = 0; i < 300; i++) begin
+      key = fresh_key();
+      build_key_chain(key, 1, 4);
+      keys.push_back(key);
+    end
+
+    // Two valid slots, both matching: no beat is possible, so the line completes and two pairs are held
+    key = fresh_key();
+    chain_clear();
+    chain_add(key, next_build_row);
+    chain_add(key, next_build_row + 1);
+    next_build_row += 2;
+    void'(chain_store(head_of(key, cfg_mult, cfg_mask, cfg_base)));
+    keys.push_back(key);
+
+    // Four valid slots, one match and a next line: the line parks, and when it is tried again its
+    // one pair and the two held cannot fill a beat
+    watched = fresh_key();
+    build_key_chain(watched, 2, 1);
+    keys.push_back(watched);
+    u_nic.watch_head = head_of(watched, cfg_mult, cfg_mask, cfg_base);
+    u_nic.watch_context = -1;
+    u_nic.watch_line_edge = -1;
+    u_nic.watch_hop_edge = -1;
+    send_keys(keys, 1'b0, 1'b1, 0);
+
+    // Every later cycle is free for parking's round robin over at most 64 lines
+    give_up = cycle + 5000;
+    while (u_nic.watch_line_edge < 0 && cycle < give_up)
+      @(posedge clk);
+    stall_end = u_nic.watch_line_edge + 400;
+    wait_until(stall_end);
+    if (u_nic.watch_line_edge < 0)
+      fail("parked partial beat: the watched line never arrived");
+    else if (u_nic.watch_hop_edge < 0)
+      fail($sformatf("parked partial beat: no hop request within %0d cycles of a parked line with one match and two pairs held",
+                     stall_end - u_nic.watch_line_edge));
+    else if (u_nic.watch_hop_edge - u_nic.watch_line_edge <= 6)
+      fail("parked partial beat: the watched line did not park, so the case tests nothing");
+    else
+      $display("stall: a parked line with one match and two pairs held hopped %0d cycles after it arrived, with the output stalled",
+               u_nic.watch_hop_edge - u_nic.watch_line_edge);
+    sink_mode = 0;
+    wait_drained(30000);
+    rtt_min = 540;
+    rtt_max = 640;
   endtask
 
   // Test: req_ready toggling with full lane queues
@@ -1047,6 +1112,49 @@ module hjp_tb;
       if (!(value == prior || (offset[0] && value == written)))
         fail($sformatf("TABLE_MASK %h after a register-port reset %0d cycles into a transfer", value, offset));
     end
+
+    // Core reset with test_mode high: the pin resets the logic directly, so the registers behind
+    // s_axis_tready are reset at the first edge that sees rst_n low
+    note("core reset with test_mode high");
+    set_enable(1'b1);
+    cycles(10);
+    if (!s_axis_tready)
+      fail("s_axis_tready low on an idle engine with CTRL.enable set");
+    test_mode = 1'b1;
+    cycles(4);
+    fork
+      pulse_core_reset();
+      begin
+        @(negedge rst_n);
+        @(posedge clk);
+        while (!rst_n) begin
+          @(posedge clk);
+          if (!rst_n && (s_axis_tready || req_valid || m_axis_tvalid))
+            fail($sformatf("test_mode reset: s_axis_tready %b, req_valid %b, m_axis_tvalid %b after the first edge with rst_n low",
+                           s_axis_tready, req_valid, m_axis_tvalid));
+        end
+      end
+      begin
+        longint previous_release;
+        previous_release = release_edge;
+        while (release_edge == previous_release)
+          @(posedge clk);
+        while (cycle < release_edge + 3)
+          @(posedge clk);
+        u_nic.spurious_lines = 2;
+      end
+    join
+    ingest_allowed = 1'b0;
+    check_read(REG_CTRL, 32'h0, "CTRL after a test_mode reset");
+    check_read(REG_MULT_LO, 32'h1, "MULT_LO after a test_mode reset");
+    check_read(REG_MASK, 32'h0, "TABLE_MASK after a test_mode reset");
+    read_status(value);
+    if (!value[ST_IDLE] || value[ST_NEEDS_RESET] || value[ST_PROTOCOL])
+      fail($sformatf("STATUS %h after a test_mode reset", value));
+    check_read(REG_COUNTERS + 16'(8 * CNT_TUPLES), 32'h0, "TUPLES after a test_mode reset");
+    check_stale_after_reset(release_edge);
+    test_mode = 1'b0;
+    cycles(10);
 
     // Traffic after the last core reset, checked to the end
     note("traffic after the last reset");
@@ -1685,7 +1793,7 @@ module hjp_tb;
     longint past_16_at_fill;
     int batch_a;
 
-    watchdog_cycles = 70000;
+    watchdog_cycles = 120000;
     power_on();
     configure(64'hD6E8_FEB8_6659_FD93, 32'h0000_0FFF, 51'h0_0000_1500_0000);
     overflow_next = 51'h0_0000_1600_0000;
@@ -1730,7 +1838,63 @@ module hjp_tb;
              past_16_at_fill, probes_past_line_16, drops_seen);
     if (probes_past_line_16 < 16)
       fail($sformatf("only %0d of 16 long-chain probes walked past line 16", probes_past_line_16));
+    case_drop_below_limit();
     check_end(1'b0);
+  endtask
+
+  // Probes dropped at hop index 13, below the long-chain limit, are refetched without a reservation.
+  // Every context walks a 15-line chain. Line 13 of each is held back and then returned in order of
+  // context number while req_ready is low, so the hop queue and parking fill and the rest drop there.
+  // One round in each order drops every context at hop index 13 at least once.
+  task automatic case_drop_below_limit();
+    logic [63:0] keys[$];
+    logic [47:0] chains_before;
+    logic [47:0] chains_after;
+    longint give_up;
+    int missed;
+
+    for (int i = 0; i < 512; i++) begin
+      keys.push_back(fresh_key());
+      build_key_chain(keys[i], 15, 1);
+    end
+    rtt_min = 600;
+    rtt_max = 600;
+    ready_mode = 0;
+    sink_mode = 0;
+    for (int c = 0; c < 512; c++)
+      u_nic.drop_positions[c] = '0;
+
+    for (int round = 0; round < 2; round++) begin
+      read_counter(CNT_LONG_CHAINS, chains_before);
+      u_nic.hold_index = 13;
+      send_keys(keys, 1'b0, 1'b1, 0);
+      give_up = cycle + 15000;
+      while (u_nic.held.size() < 512 && cycle < give_up)
+        @(posedge clk);
+      if (u_nic.held.size() < 512)
+        fail($sformatf("drop below limit: only %0d of 512 probes reached line 13 at once", u_nic.held.size()));
+      ready_mode = 2;
+      cycles(20);
+      u_nic.hold_index = -1;
+      u_nic.release_held(round == 1);
+      cycles(600);
+      ready_mode = 0;
+      wait_drained(40000);
+      cycles(10);
+      read_counter(CNT_LONG_CHAINS, chains_after);
+      if (chains_after != chains_before)
+        fail($sformatf("drop below limit: LONG_CHAINS rose by %0d, though no chain reaches line 15", chains_after - chains_before));
+    end
+
+    missed = 0;
+    for (int c = 0; c < 512; c++)
+      if (!u_nic.drop_positions[c][13])
+        missed++;
+    if (missed > 0)
+      fail($sformatf("drop below limit: %0d contexts were never dropped at hop index 13", missed));
+    $display("reservations: every context dropped at hop index 13 and refetched; %0d drops in all", drops_seen);
+    rtt_min = 540;
+    rtt_max = 640;
   endtask
 
   // Test: hash directed cases and the reference model's case file
@@ -2047,6 +2211,7 @@ module hjp_tb;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     trst_n = 1'b0;
+    test_mode = 1'b0;
     $display("hjp_tb: test %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)

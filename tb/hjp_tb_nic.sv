@@ -21,6 +21,7 @@ module hjp_tb_nic
   request_t due[longint][$];
   request_t backlog[$];
   request_t arriving[$];
+  request_t held[$];
   longint request_log[$];
 
   bit busy[512];
@@ -45,6 +46,14 @@ module hjp_tb_nic
   longint outstanding;
   longint early_hops_after_late_drop;
 
+  // Lines of one hop index kept back for a directed case, drops by chain position, one watched probe
+  int hold_index;
+  bit [15:0] drop_positions[512];
+  address_t watch_head;
+  int watch_context;
+  longint watch_line_edge;
+  longint watch_hop_edge;
+
   initial begin
     for (int c = 0; c < 512; c++) begin
       busy[c] = 1'b0;
@@ -55,7 +64,13 @@ module hjp_tb_nic
       position[c] = 0;
       last_drop[c] = -1;
       sampled_at[c] = 0;
+      drop_positions[c] = '0;
     end
+    hold_index = -1;
+    watch_head = '0;
+    watch_context = -1;
+    watch_line_edge = -1;
+    watch_hop_edge = -1;
     waiting = 1'b0;
     waiting_data = '0;
     low_left = 0;
@@ -115,6 +130,8 @@ module hjp_tb_nic
       if (index != ((hop[context_number] >= 15) ? 15 : hop[context_number] + 1))
         fail($sformatf("hop request %h for context %0d after a line of hop index %0d", word, context_number, hop[context_number]));
       position[context_number]++;
+      if (context_number == watch_context && watch_hop_edge < 0)
+        watch_hop_edge = cycle;
       if (position[context_number] == 16)
         probes_past_line_16++;
       if (position[context_number] <= 3 && last_drop[context_number] >= 8)
@@ -131,6 +148,8 @@ module hjp_tb_nic
     end else begin
       head_requests++;
       head_log.push_back(address);
+      if (address == watch_head && watch_context < 0)
+        watch_context = context_number;
       if (!heads_expected.exists(address))
         fail($sformatf("head request %h to line %h, which is no probe's head line", word, address));
 
@@ -144,6 +163,7 @@ module hjp_tb_nic
         if (last_drop[context_number] >= 8 && position[context_number] <= 4)
           wide_double_drops++;
         last_drop[context_number] = position[context_number];
+        drop_positions[context_number][position[context_number]] = 1'b1;
       end else begin
         last_drop[context_number] = -1;
       end
@@ -155,7 +175,10 @@ module hjp_tb_nic
     entry.tag = word[63:51];
     entry.address = address;
     entry.spurious = 1'b0;
-    due[cycle + longint'(rand_range(rtt_min, rtt_max))].push_back(entry);
+    if (index == hold_index)
+      held.push_back(entry);
+    else
+      due[cycle + longint'(rand_range(rtt_min, rtt_max))].push_back(entry);
     outstanding++;
     request_log.push_back(cycle);
     if (request_log.size() > 64)
@@ -185,7 +208,19 @@ module hjp_tb_nic
       sampled_at[context_number] = cycle + 1;
       if (position[context_number] == 15 && line[435])
         reach_line_15++;
+      if (context_number == watch_context && watch_line_edge < 0)
+        watch_line_edge = cycle + 1;
     end
+  endfunction
+
+  // Held lines go back in order of context number, one per cycle
+  function automatic void release_held(bit descending);
+    held.sort() with (item.tag[8:0]);
+    if (descending)
+      held.reverse();
+    foreach (held[i])
+      backlog.push_back(held[i]);
+    held.delete();
   endfunction
 
   always @(posedge clk) begin
