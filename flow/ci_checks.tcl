@@ -10,14 +10,23 @@ set failures {}
 
 # A pattern in the SDC that matches nothing is an error, not a warning. A
 # lookup with -quiet asks whether an object exists yet (the scan lockup latch
-# before stitching), so it passes through.
+# before stitching), so it passes through. A lookup by -of_objects has no
+# pattern and must find something.
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename ::$command ::ci_$command
   proc ::$command {args} [string map [list COMMAND $command] {
-    set options [lrange $args 0 end-1]
-    if {"-quiet" in $options} {
+    if {"-quiet" in $args} {
       return [ci_COMMAND {*}$args]
     }
+    if {"-of_objects" in $args} {
+      set found [ci_COMMAND {*}$args]
+      if {![llength $found]} {
+        set at [lsearch -exact $args -of_objects]
+        error "COMMAND -of_objects [lreplace $args $at $at+1] matches nothing"
+      }
+      return $found
+    }
+    set options [lrange $args 0 end-1]
     foreach pattern [lindex $args end] {
       if {![llength [ci_COMMAND {*}$options $pattern]]} {
         error "COMMAND $pattern matches nothing"
@@ -28,18 +37,6 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 }
 if {[catch {read_sdc constraints/hjp_$mode.sdc} message]} {
   lappend failures "$mode: $message"
-}
-
-# OpenSTA passes no clock edge through an ICG whose test enable is held high,
-# which leaves every gated register untimed in shift. There the scan flops'
-# enables are held instead of the port, so that the gates stay live.
-if {$mode eq "shift"} {
-  unset_case_analysis [ci_get_ports scan_en]
-  set enables {}
-  foreach flop [ci_get_cells -filter {ref_name =~ SDF*} *] {
-    lappend enables [ci_get_pins -of_objects $flop -filter {direction == input && name == SE}]
-  }
-  set_case_analysis 1 $enables
 }
 
 # Every endpoint constrained, every clock defined, no loops

@@ -1,6 +1,6 @@
 # Consumer check of a mode's hand-off SDC: read alone by OpenSTA on the
-# hand-off netlist, with no warning, no unconstrained endpoint and no variable
-# or sourced file
+# hand-off netlist, with no warning, no unconstrained endpoint, no clock gate
+# held open and no variable or sourced file
 source [file join [file dirname [info script]] .. flow platform.tcl]
 
 set views $::env(VIEWS_DIR)
@@ -40,6 +40,17 @@ foreach line [split $messages \n] {
   }
 }
 result [expr {$status == 0 && $warnings == 0}] "read_sdc gives $warnings warnings or errors"
+
+# OpenSTA passes no clock edge through an ICG whose ENA or SE is held at 1, so
+# such a case value leaves the gate's registers untimed
+set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+set held 0
+foreach pin [get_pins -quiet -of_objects $gates -filter "name == ENA || name == SE"] {
+  if {[sta::pin_sim_logic_value $pin] eq "1"} {
+    incr held
+  }
+}
+result [expr {$held == 0}] "$held clock gate enables held at 1 on [llength $gates] gates"
 
 # Clocks propagated; every endpoint constrained, no loop, no clock conflict
 sta::redirect_string_begin
