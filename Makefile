@@ -24,6 +24,8 @@ RTL_FILES := rtl/hjp_pkg.sv $(filter-out rtl/hjp_pkg.sv,$(sort $(wildcard rtl/*.
 SDC_FUNC := constraints/hjp_func.sdc
 SDC_FLOW := constraints/hjp_flow.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+# The flow's constraints with the files that they source
+SDC_FLOW_FILES := $(SDC_FLOW) constraints/hjp_func.sdc constraints/hjp_common.sdc
 VIEWS := flow/platform.tcl flow/views.tcl flow/design.tcl
 BACKEND := $(VIEWS) flow/backend.tcl
 
@@ -85,13 +87,13 @@ $(BUILD)/5_3_route.hash: $(BUILD)/5_2_grt.odb FORCE
 	$(call stamp,$< flow/route.tcl $(BACKEND),)
 
 $(BUILD)/5_4_eco.hash: $(BUILD)/5_3_route.odb FORCE
-	$(call stamp,$< $(BUILD)/5_2_route.guide flow/eco.sh flow/eco.tcl flow/eco_slacks.tcl flow/eco_route.tcl flow/eco_report.tcl flow/extract.tcl scripts/eco_vs_extract.py flow/stage.tcl $(BACKEND) $(SDC_FILES),$(ECO_ROUNDS))
+	$(call stamp,$< $(BUILD)/5_2_route.guide flow/eco.sh flow/eco.tcl flow/eco_procs.tcl flow/eco_slacks.tcl flow/eco_route.sh flow/eco_route.tcl flow/clock_wires.tcl scripts/clock_wires.py flow/extract.tcl flow/eco_report.tcl scripts/eco_vs_extract.py flow/stage.tcl $(BACKEND) $(SDC_FLOW_FILES),$(ECO_ROUNDS))
 
 $(BUILD)/5_5_vt.hash: $(BUILD)/5_4_eco.odb FORCE
-	$(call stamp,$< $(BUILD)/5_4_eco.spef flow/vt_swap.tcl flow/stage.tcl $(BACKEND) $(SDC_FILES),)
+	$(call stamp,$< $(BUILD)/5_4_eco.spef flow/vt_swap.tcl flow/stage.tcl $(BACKEND) $(SDC_FLOW_FILES),)
 
 $(BUILD)/5_6_hold.hash: $(BUILD)/5_5_vt.odb FORCE
-	$(call stamp,$< $(BUILD)/5_4_eco.spef $(wildcard $(BUILD)/5_4_eco_*.guide) $(BUILD)/5_3_route.odb flow/hold_fix.sh flow/hold_fix.tcl flow/eco_procs.tcl flow/eco_route.tcl flow/clock_wires.tcl scripts/clock_wires.py $(BACKEND) $(SDC_FILES),)
+	$(call stamp,$< $(BUILD)/5_4_eco.spef $(BUILD)/5_4_eco.guide $(BUILD)/5_3_route.odb flow/hold_fix.sh flow/hold_fix.tcl flow/eco_procs.tcl flow/eco_route.sh flow/eco_route.tcl flow/clock_wires.tcl scripts/clock_wires.py flow/stage.tcl $(BACKEND) $(SDC_FLOW_FILES),)
 
 $(BUILD)/6_final.hash: $(BUILD)/5_6_hold.odb FORCE
 	$(call stamp,$< flow/final.tcl $(BACKEND),)
@@ -137,7 +139,7 @@ $(BUILD)/5_3_route.odb: $(BUILD)/5_3_route.hash
 
 $(BUILD)/5_4_eco.odb: $(BUILD)/5_4_eco.hash
 	$(STAGE_ENV) flow/eco.sh > $(BUILD)/logs/5_4_eco.log 2>&1 || (tail -20 $(BUILD)/logs/5_4_eco.log; false)
-	@grep -E "^round|^  the|Number of violations" $(BUILD)/logs/5_4_eco.log || echo "no ECO round ran"
+	@grep -E "^round|^  the|Number of violations|^nets compared" $(BUILD)/logs/5_4_eco.log || echo "no ECO round ran"
 
 $(BUILD)/5_5_vt.odb: $(BUILD)/5_5_vt.hash
 	$(STAGE_ENV) $(OPENROAD) flow/vt_swap.tcl > $(BUILD)/logs/5_5_vt.log 2>&1 || (tail -20 $(BUILD)/logs/5_5_vt.log; false)

@@ -1,7 +1,7 @@
 #!/bin/bash
 # ECO rounds on the routed database, each a repair session (flow/eco.tcl), a
-# route session that reroutes only the nets the repair touched
-# (flow/eco_route.tcl), an extraction in a session of its own (flow/extract.tcl)
+# route of the nets that the repair touched with every clock net held
+# (flow/eco_route.sh), an extraction in a session of its own (flow/extract.tcl)
 # and a report session (flow/eco_report.tcl). At most ECO_ROUNDS rounds; a
 # round that meets setup, hold, slew and capacitance ends them.
 # Environment: BUILD_DIR, THREADS, SDC_FLOW and ECO_ROUNDS, as the Makefile sets them.
@@ -12,13 +12,14 @@ exec < /dev/null
 build=$BUILD_DIR
 input=$build/5_3_route.odb
 guides=$build/5_2_route.guide
+export CLOCK_REFERENCE=$build/5_4_eco_clock_reference.def
 
 EXTRACT_DB=$input EXTRACT_SPEF=$build/5_4_eco_before.spef "${openroad[@]}" "$flow/extract.tcl"
 spef=$build/5_4_eco_before.spef
+CLOCK_WIRES_STEP=reference "${openroad[@]}" "$flow/clock_wires.tcl"
 
 for round in $(seq 1 "$ECO_ROUNDS"); do
   out=$build/5_4_eco_$round
-  rm -f "${out}_no_access.txt"
   echo "=== round $round: repair"
   ECO_ROUND=$round ECO_INPUT=$input ECO_SPEF=$spef ECO_GUIDES=$guides ECO_OUT=$out \
     "${openroad[@]}" "$flow/eco.tcl"
@@ -27,24 +28,7 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
     break
   fi
 
-  # A pin that the router finds no access to (DRT-1231) stops it; that pin's
-  # net is then routed again as well, at most three times
-  for attempt in 1 2 3 4; do
-    echo "=== round $round: route, attempt $attempt"
-    if ECO_ROUND=$round ECO_OUT=$out "${openroad[@]}" "$flow/eco_route.tcl" > "${out}_route_$attempt.log" 2>&1; then
-      grep -E "nets routed again|Number of violations|elapsed time" "${out}_route_$attempt.log" | tail -4
-      break
-    fi
-    tail -5 "${out}_route_$attempt.log"
-    pins=$(grep -oE "DRT-1231\] Pin \S+ does not have access point" "${out}_route_$attempt.log" | awk '{print $3}' || true)
-    if [ -z "$pins" ] || [ "$attempt" = 4 ]; then
-      echo "round $round: detailed route failed (${out}_route_$attempt.log)"
-      exit 1
-    fi
-    echo "$pins" >> "${out}_no_access.txt"
-    echo "round $round: pins without access, their nets routed again: $(echo "$pins" | tr '\n' ' ')"
-  done
-
+  "$flow/eco_route.sh" "$out"
   EXTRACT_DB=$out.odb EXTRACT_SPEF=$out.spef "${openroad[@]}" "$flow/extract.tcl"
   ECO_ROUND=$round ECO_OUT=$out "${openroad[@]}" "$flow/eco_report.tcl"
   python3 scripts/eco_vs_extract.py "$build/reports/5_4_eco_${round}_estimate.txt" \
@@ -59,4 +43,5 @@ done
 
 cp "$input" "$build/5_4_eco.odb.new"
 cp "$spef" "$build/5_4_eco.spef"
+cp "$guides" "$build/5_4_eco.guide"
 mv "$build/5_4_eco.odb.new" "$build/5_4_eco.odb"

@@ -9,6 +9,7 @@ source [file join [file dirname [info script]] design.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] stage.tcl]
 source [file join [file dirname [info script]] eco_slacks.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 set build $::env(BUILD_DIR)
 set round $::env(ECO_ROUND)
@@ -52,99 +53,6 @@ proc clock_network_nets {ports} {
     }
   }
   return $nets
-}
-
-# Master and place of every instance, by name
-proc cell_places {} {
-  set places {}
-  foreach inst [$::block getInsts] {
-    dict set places [$inst getName] "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-  }
-  return $places
-}
-
-# Pins of every signal net with their cells' masters and places
-proc net_pins {} {
-  set pins {}
-  foreach net [$::block getNets] {
-    if {[$net isSpecial]} continue
-    set terms {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-    }
-    foreach bterm [$net getBTerms] {
-      lappend terms [$bterm getName]
-    }
-    dict set pins [$net getName] [lsort $terms]
-  }
-  return $pins
-}
-
-proc touched_nets {before after} {
-  set nets {}
-  dict for {name terms} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
-    lappend nets [$::block findNet $name]
-  }
-  return $nets
-}
-
-# Guides of every net: the touched and new nets' from the incremental global
-# route, every other net's from the guides that its last detailed route
-# followed
-proc read_block {file} {
-  set handle [open $file]
-  set blocks {}
-  set name ""
-  set body {}
-  while {[gets $handle line] >= 0} {
-    switch -- $line {
-      "(" {
-        set body {}
-      }
-      ")" {
-        dict set blocks $name [join $body \n]
-      }
-      default {
-        if {[llength $line] == 1} {
-          set name $line
-        } else {
-          lappend body $line
-        }
-      }
-    }
-  }
-  close $handle
-  return $blocks
-}
-
-proc merge_guides {reference fresh touched out} {
-  set old [read_block $reference]
-  set new [read_block $fresh]
-  set keep {}
-  foreach net $touched {
-    dict set keep [$net getName] 1
-  }
-  set handle [open $out w]
-  set kept 0
-  set nets 0
-  foreach net [$::block getNets] {
-    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    set name [$net getName]
-    if {![dict exists $keep $name] && [dict exists $old $name]} {
-      set body [dict get $old $name]
-      incr kept
-    } elseif {[dict exists $new $name]} {
-      set body [dict get $new $name]
-    } else {
-      error "net $name has no guide"
-    }
-    puts $handle "$name\n(\n$body\n)"
-    incr nets
-  }
-  close $handle
-  puts "guides: $nets nets, $kept of them on their earlier guides"
 }
 
 # Pins over their slew limit at either corner, as the timer reports them
@@ -429,54 +337,15 @@ foreach inst $split_buffers {
   $inst setDoNotTouch 0
 }
 
-# Only new and resized cells move in legalization: every other cell is
-# locked, so that no routed pin shifts under its wire
-set unchanged {}
-dict for {name place} [cell_places] {
-  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $place} {
-    set inst [$block findInst $name]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend unchanged $inst
-    }
-  }
-}
-detailed_placement
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-global_connect
+legalize_changed $before_cells
 
-# Nets whose pins changed are routed again; a clock net among them stops the round
-set touched [touched_nets $before_nets [net_pins]]
-foreach net $touched {
-  if {[$net getSigType] eq "CLOCK" || $net in $clock_nets} {
-    error "the repair touched clock net [$net getName]"
-  }
-}
-set handle [open $build/reports/5_4_eco_nets_$round.txt w]
-puts $handle "round $round: nets touched by the repair: [llength $touched]"
-foreach net $touched {
-  puts $handle [$net getName]
-}
-close $handle
-puts "round $round: nets touched by the repair: [llength $touched]"
+set touched [repaired_nets $before_nets $build/reports/5_4_eco_nets_$round.txt \
+  "round $round: nets touched by the repair"]
 global_route -end_incremental
 stage_report $build/reports/5_4_eco_${round}_repaired.txt
 write_endpoint_slacks $build/reports/5_4_eco_${round}_estimate.txt
 
-# Touched nets lose their wires and take fresh guides; every other net keeps
-# its wires and its earlier guides
-write_guides ${out}_fresh.guide
-merge_guides $guides ${out}_fresh.guide $touched $out.guide
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-write_db ${out}_repaired.odb
+write_route_input $guides $touched $out
 set handle [open ${out}_touched.txt w]
 puts $handle [llength $touched]
 close $handle

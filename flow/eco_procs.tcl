@@ -1,6 +1,5 @@
-# Procedures of an ECO on the routed design, for the stages after the ECO rounds
-# (flow/hold_fix.tcl). flow/eco.tcl holds the same procedures; it is to source
-# this file once its stage is run again.
+# Repair steps on the routed design shared by the ECO (flow/eco.tcl) and hold
+# (flow/hold_fix.tcl) stages
 
 # Master and place of every instance, by name
 proc cell_places {} {
@@ -29,18 +28,51 @@ proc net_pins {} {
   return $pins
 }
 
-proc touched_nets {before after} {
-  set nets {}
-  dict for {name terms} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
-    lappend nets [$::block findNet $name]
+# Only new and resized cells move in legalization: every other cell is
+# locked, so that no routed pin shifts under its wire
+proc legalize_changed {before_cells} {
+  set unchanged {}
+  dict for {name place} [cell_places] {
+    if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $place} {
+      set inst [$::block findInst $name]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend unchanged $inst
+      }
+    }
   }
-  return $nets
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_connect
 }
 
-# Guides of every net: the touched and new nets' from the incremental global
-# route, every other net's from the guides that its last detailed route
-# followed
+# Nets whose pins changed since before_nets, listed in a report under its
+# title line; they are routed again. The clock networks are don't-touch, so
+# a clock or don't-touch net among them stops the session.
+proc repaired_nets {before_nets report title} {
+  set touched {}
+  dict for {name terms} [net_pins] {
+    if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq $terms} continue
+    set net [$::block findNet $name]
+    if {[$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
+      error "the repair touched clock net $name"
+    }
+    lappend touched $net
+  }
+  set handle [open $report w]
+  puts $handle "$title: [llength $touched]"
+  foreach net $touched {
+    puts $handle [$net getName]
+  }
+  close $handle
+  puts "$title: [llength $touched]"
+  return $touched
+}
+
+# Blocks of a guide file, by net name
 proc read_block {file} {
   set handle [open $file]
   set blocks {}
@@ -67,14 +99,19 @@ proc read_block {file} {
   return $blocks
 }
 
-proc merge_guides {reference fresh touched out} {
+# Input of the route session (flow/eco_route.sh), out_repaired.odb and
+# out.guide: the touched nets lose their wires and take their guides from the
+# incremental global route; every other net keeps its wires and the guides
+# that its last detailed route followed (reference)
+proc write_route_input {reference touched out} {
+  write_guides ${out}_fresh.guide
   set old [read_block $reference]
-  set new [read_block $fresh]
+  set new [read_block ${out}_fresh.guide]
   set keep {}
   foreach net $touched {
     dict set keep [$net getName] 1
   }
-  set handle [open $out w]
+  set handle [open $out.guide w]
   set kept 0
   set nets 0
   foreach net [$::block getNets] {
@@ -93,5 +130,12 @@ proc merge_guides {reference fresh touched out} {
   }
   close $handle
   puts "guides: $nets nets, $kept of them on their earlier guides"
-}
 
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  write_db ${out}_repaired.odb
+}

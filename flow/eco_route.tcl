@@ -1,14 +1,14 @@
-# ECO round, route session (flow/eco.sh runs the round): detailed route of the
-# repaired database, whose touched nets have no wires, on the merged guides.
-# The router keeps every other net's wires.
+# Route session of the ECO and hold stages (flow/eco_route.sh): detailed route
+# of the held database, whose touched nets have no wires, on the merged guides.
+# The router keeps every other net's wires and never moves the clock nets,
+# which are special nets here.
 source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] design.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
 set build $::env(BUILD_DIR)
 set out $::env(ECO_OUT)
-set round $::env(ECO_ROUND)
-read_db ${out}_repaired.odb
+read_db ${out}_held.odb
 set block [ord::get_db_block]
 
 # Nets with a pin that the router found no access to in an earlier attempt
@@ -31,7 +31,7 @@ if {[file exists ${out}_no_access.txt]} {
   }
   close $handle
 }
-puts "round $round: nets routed again for pins without access: $extra"
+puts "nets routed again for pins without access: $extra"
 
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
@@ -40,5 +40,5 @@ foreach net [$block getNets] {
 }
 read_guides $out.guide
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-detailed_route -output_drc $build/reports/5_4_eco_drc_$round.rpt -droute_end_iter $route_iterations -verbose 1
-write_db ${out}.odb
+detailed_route -output_drc $build/reports/[file tail $out]_drc.rpt -droute_end_iter $route_iterations -verbose 1
+write_db ${out}_routed.odb

@@ -6,10 +6,11 @@
 # response input rsp_data[365] at +6.1 ps of hold and sign-off at -1.7 ps;
 # with the fast corner alone this session reads -7.6 ps (runs/closure.rst).
 # Writes the repaired database with the touched nets' wires removed and the
-# guides for the route session (flow/eco_route.tcl).
+# guides for the route (flow/eco_route.sh).
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] design.tcl]
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] stage.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
 
 set build $::env(BUILD_DIR)
@@ -35,12 +36,7 @@ foreach lib $macro_libs {
 read_db $build/5_5_vt.odb
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FLOW)
-source $::platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+timing_setup
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 
 # The swap stage changed no wire, so the ECO's extraction holds; new and
@@ -59,54 +55,11 @@ global_route -start_incremental
 hold_repair $fix_hold_margin
 puts [format "after repair: hold %.1f ps at FF" [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
-set unchanged {}
-dict for {name place} [cell_places] {
-  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $place} {
-    set inst [$block findInst $name]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend unchanged $inst
-    }
-  }
-}
-detailed_placement
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-global_connect
+legalize_changed $before_cells
 
-set touched [touched_nets $before_nets [net_pins]]
-foreach net $touched {
-  if {[$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
-    error "the repair touched clock net [$net getName]"
-  }
-}
-set handle [open $build/reports/5_6_hold_nets.txt w]
-puts $handle "nets touched by the hold repair: [llength $touched]"
-foreach net $touched {
-  puts $handle [$net getName]
-}
-close $handle
-puts "nets touched by the hold repair: [llength $touched]"
+set touched [repaired_nets $before_nets $build/reports/5_6_hold_nets.txt "nets touched by the hold repair"]
 global_route -end_incremental
 puts [format "after legalization: hold %.1f ps at FF" [expr {[sta::worst_slack_cmd min] * 1e12}]]
 report_checks -path_delay min -group_path_count 10 -format end -digits 1 > $build/reports/5_6_hold_repaired.txt
 
-# Guides: the touched nets' from the incremental global route, every other
-# net's from the last ECO round's route
-set reference $build/5_2_route.guide
-foreach round {1 2 3} {
-  if {[file exists $build/5_4_eco_$round.guide]} {
-    set reference $build/5_4_eco_$round.guide
-  }
-}
-write_guides ${out}_fresh.guide
-merge_guides $reference ${out}_fresh.guide $touched $out.guide
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-write_db ${out}_repaired.odb
+write_route_input $build/5_4_eco.guide $touched $out
