@@ -356,6 +356,109 @@ proc assign_trunk_rule {} {
   return $count
 }
 
+# Early and late arrival (ps) of the clk rise at a pin, slow corner
+proc slow_clock_arrivals {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+      lassign $key clock corner edge
+      if {$clock eq "clk" && $corner eq "slow" && $edge eq "rise"} {
+        lappend times [expr {$time * 1e12}]
+      }
+    }
+  }
+  return $times
+}
+
+# Early sinks of the clk tree at SS, nominal: a dict from each buffer that
+# drives sinks to the loads on its net (a register's or an SRAM's clock pin,
+# or a clock gate's) whose earliest sink arrives more than `target` ps before
+# the latest sink of the tree. In pass 10 the earliest sinks were ungated
+# registers on short branches, while gated registers arrived 18 to 28 ps after
+# the ungated ones of their own leaf, since the gate stands in for a register
+# while the tree is built (runs/closure.rst).
+proc early_sinks {target} {
+  unset_timing_derate
+  sta::worst_slack_cmd max
+  set latest 0.0
+  set early_of {}
+  set load_of {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set times [slow_clock_arrivals $pin]
+    if {[llength $times] != 2} continue
+    lassign $times early late
+    set latest [expr {max($latest, $late)}]
+
+    # The load on the buffer's net: the pin itself, or its gate's clock pin
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} continue
+    set load $pin
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set iterm [$driver findITerm CLK]
+      set load [sta::find_pin "[$driver getName]/CLK"]
+    }
+    set key [get_full_name $load]
+    dict set load_of $key [list $load $iterm]
+    if {![dict exists $early_of $key] || $early < [dict get $early_of $key]} {
+      dict set early_of $key $early
+    }
+  }
+
+  # A clock gate's own clock pin is a sink too
+  foreach gate [clock_gates] {
+    if {[buffered_root [[$gate findITerm CLK] getNet]] ne "clk"} continue
+    set load [sta::find_pin "[$gate getName]/CLK"]
+    set times [slow_clock_arrivals $load]
+    if {[llength $times] != 2} continue
+    set key [get_full_name $load]
+    dict set load_of $key [list $load [$gate findITerm CLK]]
+    set early [lindex $times 0]
+    if {![dict exists $early_of $key] || $early < [dict get $early_of $key]} {
+      dict set early_of $key $early
+    }
+  }
+  read_sdc $::env(SDC_FLOW)
+
+  set limit [expr {$latest - $target}]
+  puts [format "early sinks: latest late arrival %.1f ps, loads earlier than %.1f ps move behind a buffer" $latest $limit]
+  set groups {}
+  dict for {key early} $early_of {
+    if {$early >= $limit} continue
+    lassign [dict get $load_of $key] load iterm
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    dict lappend groups [$driver getName] $load
+  }
+  return $groups
+}
+
+# Each group of early loads moves behind a buffer of its driver's master,
+# placed at the driver. Returns the loads moved.
+proc delay_early_sinks {groups} {
+  set loads 0
+  dict for {name pins} $groups {
+    set driver [$::block findInst $name]
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins $pins \
+      -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+      -buffer_name ${name}_early -net_name ${name}_early
+    incr loads [llength $pins]
+  }
+  return $loads
+}
+
 # Latest and earliest arrival of the clk port's rising edge by sink class at
 # each corner, each sink taken midway between its early and late arrival
 proc report_clock_arrivals {file} {

@@ -31,6 +31,26 @@ pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/5_2_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_clock_arrivals $build/reports/5_2_grt_tree_before.txt
+
+# Early sinks of the clock tree. The own clock check takes skew as the latest
+# late arrival less the earliest early one, so loads that arrive more than the
+# specification's planned skew (60 ps) ahead of the latest move behind a
+# buffer of their driver's master, in two passes. The global route sees
+# the detours round the context-store banks that set the latest arrivals,
+# which the tree stage's estimates do not. The insertion buffer needs the
+# detailed placer's grid.
+set early_skew_target 60.0
+foreach pass {1 2} {
+  set early_groups [early_sinks $early_skew_target]
+  if {![dict size $early_groups]} break
+  detailed_placement
+  global_route -start_incremental
+  puts "early sinks, pass $pass: [delay_early_sinks $early_groups] loads of [dict size $early_groups] drivers moved behind a buffer"
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/5_2_congestion_early_$pass.rpt
+  estimate_parasitics -global_routing
+}
+report_clock_arrivals $build/reports/5_2_grt_tree_early.txt
 stage_report $build/reports/5_2_grt_before.txt
 
 # Electrical repair
