@@ -419,6 +419,17 @@ macro's far side, whose net then runs round the macro's end. A BUFx24 at the ``c
 to the root. The trials that chose these
 steps are in the run records (clock tree trials).
 
+The tree builder leaves two offsets that the skew target sees. A gated register arrives a gate delay
+after the ungated registers of its leaf (23 ps on average at SS), and the skew is taken from the earliest
+early arrival to the latest late one, which adds each sink's early-late gap of about 4.5%. The latest
+arrivals are only known once the clock nets are globally routed, since some branches go round the
+context-store banks, where M6 is the only horizontal layer. So the global route stage reads every sink's
+arrival at SS, and each load of a buffer (a register's or SRAM's clock pin, or a gate's) whose earliest
+sink arrives more than 60 ps before the tree's latest moves behind a buffer of that driver's master,
+placed beside it. A second pass catches loads that the first left early. On pass 10's tree this moved
+6,762 and then 2,213 loads behind 485 buffers and took the skew at global route from 83.2 to 69.6 ps, with
+insertion 3.4 ps later (run records, clock skew: gated registers and the early sinks).
+
 ``reg_clk`` and ``tck`` enter on the south edge and drive small local trees next to the register port and
 the TAP.
 

@@ -344,3 +344,39 @@ pass 4, whose figures are from extracted parasitics of the routed layout.
      - 68,472
      - 9,690.4 (sign-off's count)
      - `closure.rst`
+   * - Skew trials on pass 10's stages: clock gates one level up (tree stage); twice the spacing on the
+       nets below the trunk; branch buffers moved clear of the macros (tree stage)
+     - 9329060 with the patches of ``runs/trials/`` (``build`` folders outside the checkout)
+     - tree stage / global route after repair / global route after repair
+     - not run / -0.9 / -269.0 (global route)
+     - not run / -0.001 / -5.2
+     - not run / +8.2 / -10.2 (global route)
+     - not run / 0 / 0
+     - not run
+     - not run / 68,154 / 68,755
+     -
+     - `closure.rst`, "Clock skew: gated registers and the early sinks": own check's skew 100.0 midway at
+       the tree stage / 83.2 / 121.3 ps slow against 83.2 at pass 10's global route
+   * - Early sinks moved behind a buffer at global route, one pass without the SRAMs, then two passes with
+       them (kept)
+     - 9329060 with the change, then 260b45c's (``build`` folders outside the checkout)
+     - global route after repair
+     - +20.0 / +28.1 (global route)
+     - 0 / 0
+     - +7.6 / +10.0 (global route)
+     - 0
+     - not run
+     - 68,768 / 68,901
+     -
+     - `closure.rst`: own check's skew 73.5 / 69.6 ps slow, insertion 308.2 / 309.3 ps
+   * - ECO, swap and hold stages of e1ba41b on pass 10's route stage, 10 threads
+     - e1ba41b (``build`` folder outside the checkout)
+     - hold stage
+     - +1.1 (own extraction, SS, after the hold stage)
+     -
+     - +5.1 (own extraction, FF)
+     - 
+     - none (router, each of three routes)
+     - 
+     -
+     - `closure.rst`, "The ECO and hold stages hold every clock wire": 0 of 1,135 clock nets changed per route

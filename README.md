@@ -8,19 +8,22 @@ row ID) pairs to the DMA writer. It is one flat ASAP7 block on a 943 ps core clo
 
 ![Routed layout of pass 10, GDS](runs/layout_gds.png)
 
-**Sign-off passes on a clean-checkout build; the own clock check does not, so the block is not yet a
-finished hand-off.** Pass 10 (`runs/closure.rst`, "Pass 10: the clean-checkout build") is `make signoff
-THREADS=14` in a fresh clone of commit 187eed6 with `build/` empty: synthesis to GDS, then the full
-`signoff run signoff/hjp.toml --record` and the own checks. It gave **SIGNOFF PASS** at level `hjp`, 28
-checks passed: setup +3.6 ps at SS and hold +5.3 ps at FF in every mode, no slew or capacitance pin over,
-no routing marker. Its final DEF and netlist are byte for byte pass 9's, which was built from stages of
-several commits, and every sign-off figure equals pass 9's. Of the own checks, the clock check misses its
-skew limit at the slow corner by 1.4 ps (81.4 ps against 80; 60 planned), and the shift-mode SDC view
-fails its consumer check as before; SLVT share, utilization, chains, scan shift, MBIST through the TAP,
-the four-state reset, the bumps and the views pass. The open rows are in `signoff/pending` and below. The
-commits after 187eed6 change records only (`runs/`, this file, `signoff/pending`). Release 1.0 (pass 7) is
-described further down. The picture is pass 10's GDS (`scripts/gds_png.py`), every layer in KLayout's
-default colours, text hidden.
+**The block is not signed off.** The last full build, pass 10 (`runs/closure.rst`, "Pass 10: the
+clean-checkout build"), is `make signoff THREADS=14` in a fresh clone of commit 187eed6 with `build/` empty.
+It gave **SIGNOFF PASS** at level `hjp`, 28 checks passed: setup +3.6 ps at SS and hold +5.3 ps at FF in
+every mode, no slew or capacitance pin over, no routing marker. Two of the own checks failed on it: the
+clock check at the slow corner (skew 81.4 ps against 80; 60 planned) and the shift-mode SDC view's consumer
+check. The other own checks pass (SLVT share, utilization, chains, scan shift, MBIST through the TAP, the
+four-state reset, the bumps). The table below holds pass 10's figures.
+
+Since pass 10 four changes have landed, each run on pass 10's stages but not yet in one full build
+(`runs/closure.rst`, "Clock skew: gated registers and the early sinks" and the sections after it). The
+global route stage now moves the clock tree's early sinks behind a buffer, which reads 69.6 ps of skew at
+global route against 83.2 ps for pass 10's. The ECO and hold stages hold every clock wire through their
+routes. The shift constraints hold `scan_en` at the scan flops, so the shift view times every register
+and passes its check. The bench catches two more mutants. The open row is `clock-skew` in
+`signoff/pending`, until a full build measures it. The picture is pass 10's GDS (`scripts/gds_png.py`), every
+layer in KLayout's default colours, text hidden. Release 1.0 (pass 7) is described further down.
 
 ## RTL freeze
 
@@ -54,8 +57,8 @@ the same `make signoff`.
 |---|---|---|---|
 | Sustained probe rate (`bench_lines_per_cycle`) | at least 0.8 lines per cycle | 0.824 | pass 10, sign-off bench `test=workload` |
 | Response pin to hop request pin (`bench_hop_cycles`) | at most 6 cycles | 4 | pass 10, `test=latency` |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 19 of 20 | pass 10, mutants check |
-| Line and branch coverage | 90% each | 99.79% of lines, 99.57% of branches | pass 10, coverage check |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 19 of 20 (28 of 30, 20 of 20 on the bench of commit d81047a) | pass 10, mutants check; `signoff run --only` on d81047a |
+| Line and branch coverage | 90% each | 99.79% of lines, 99.57% of branches (99.79% of branches on d81047a) | pass 10, coverage check; `signoff run --only` on d81047a |
 | Gate-level bench on the final netlist | passes | passes (24 runs) | pass 10, gatesim check |
 | Placed setup slack, func, slow corner, ideal clocks | within 5% of 943 ps (-47 ps) | -13.5 ps, +5.6 ps after the tree's repair | pass 10 (as pass 7), `place` and `5_1_cts` reports |
 | Setup and hold in every mode, SS, TT and FF, with OCV | no negative slack | met everywhere: setup +3.6 ps at SS, hold +5.3 ps at FF (+26.6 ps at SS, +14.8 ps at TT) | pass 10 |
@@ -81,52 +84,58 @@ the same `make signoff`.
 No row of sign-off's checks is open in pass 10. The project's own targets that are missed have rows in
 `signoff/pending`; the figures are pass 10's (equal to pass 9's) unless a bullet says otherwise.
 
-- **Clock skew.** 81.4 ps at the slow corner by the own clock check (limit 80, 60 planned), from
-  `responses.arrive_data[398]_reg` (early arrival 221.6 ps) to `refetch.group_marks[17]_reg` (late arrival
-  303.0 ps). The check takes the latest late arrival less the earliest early one. The gap between a sink's
-  early and late arrival (about 4.5%) is the kit's Liberty pin-capacitance ranges, whose low ends the timer
-  takes for early arrivals: with the ranges taken out of a scratch copy of the Liberty the two are equal.
-  The late sinks are the two branches behind `clknet_3_3_0_clk`, a net whose route runs 125 um round
-  context-store bank 0 for 45 um of distance, which costs those 430 sinks 27 ps; with that net estimated
-  straight the check would read 77.8 ps. Seven changes to the tree and global route stages were tried and
-  none was kept (`runs/closure.rst`, "Clock skew: the latest branch" and "Clock skew: the early-late gap
-  and the wire round the context store"). The three aimed at the detour each moved a detour onto another
-  clock net that crosses a bank, or raised insertion; the least skew at global route, 80.1 ps against 83.2
-  ps for pass 9's, came from widening the clock's layer range to M8, which put no clock wire on M8 but let
-  261 signal nets onto it, and raised insertion to 335.6 ps. What limits the skew is the global route of
-  the clock nets over the two context-store banks, where M6 is the only horizontal layer.
+- **Clock skew.** 81.4 ps at the slow corner by the own clock check in pass 10 (limit 80, 60 planned), the
+  latest late arrival less the earliest early one. Read on pass 10's extraction, gated registers arrive
+  23.3 ps after the ungated ones of their own leaf on average, since a clock gate stands in for a
+  register while the tree is built, and the earliest sinks are many ungated registers on short branches
+  (4,520 arrive early before 233 ps). The early-late gap of each sink (about 4.5%, the kit's Liberty
+  pin-capacitance ranges) and a branch routed 125 um round context-store bank 0 add to it. Within the
+  specification (signal routing on M1 to M7) eight changes to the tree and global route stages were tried
+  and not kept, and one was kept: the global route stage moves every load whose earliest sink arrives more
+  than 60 ps before the tree's latest behind a buffer of its driver's master, in two passes (commit
+  260b45c). On pass 10's tree that reads 69.6 ps and 309.3 ps at SS at global route (83.2 and 305.9 ps
+  before), 52.1 ps at FF, with setup +28.1 ps. Global-route estimates of single sinks differed from the
+  extraction by up to 14.3 ps, so a full build has to measure it; the row stays open until then
+  (`runs/closure.rst`, "Clock skew: gated registers and the early sinks").
 - **Setup margin.** Setup is met by 3.6 ps at SS, after two ECO rounds and the threshold-voltage swap.
   Much of what the repair fights is the nets that cross the two context-store banks on M6, the only
-  horizontal layer over them: a global-route trial that let signal nets use M8 between the power straps
-  met setup by +33.5 ps at global route, against -14.2 ps for pass 9's, with M8 given M7's capacitance in
-  the estimates since the kit gives it none. It has not been routed in detail or extracted
-  (`runs/closure.rst`, "Clock skew: the early-late gap and the wire round the context store").
-- **The ECO stage still moves clock wires.** Its incremental routes changed the wires of 69 clock nets in
-  pass 8, among them the trunk notch and the spacing markers of pass 8's routing check; the hold stage puts
-  the route stage's wires back on them and holds the nine trunk nets during its own route
-  (`flow/clock_wires.tcl`). The hold stage's route still moved 57 regular clock nets (leaves and gated
-  branches), which the router keeps legal but which the ECO's extraction did not see; sign-off's timing is
-  on the final wires. The same hold belongs in the ECO's route session when that stage is next run.
+  horizontal layer over them below M8. The specification keeps signal routing on M1 to M7, so M8 is not
+  open to them.
+- **Spacing beside held clock wires.** The ECO and hold stages hold every clock net through their routes
+  (0 of 1,135 changed in a run on pass 10's route stage). The router keeps a net's wide-spacing rule only
+  against shapes it may move, so new signal wires beside the 61 clock nets with a non-default rule keep
+  the kit's minimum spacing from them: 17 such pairs in that run, 10 in pass 10's final layout, which
+  passed sign-off. Their coupling is in the extraction.
 - **ECO estimates.** An ECO round's repair judges the nets that it routes again by placement estimates,
   and in pass 8 those routes came out longer in the crowded channels beside the context-store banks: the
   second round saw +10.8 ps and routed to -36.9 ps. The threshold-voltage swap stage, which changes no
   wire, closed setup after it. A third trial that would keep the ECO to such moves
   (`repair_timing -sequence vt_swap`) stopped with a segmentation fault.
-- **Shift-mode SDC view.** OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so the
-  view's check counts 4,839 unconstrained endpoints in shift mode; sign-off's own timing of shift has none.
 - **Lockup latches.** The rule picks 1,283 links (of 9,971) in pass 7, about 280 um2 of latches. It rests on the
   smallest link budget and a 99th-percentile margin, so a few links that it skips can still miss hold after
   routing; hold repair covers them.
-- **Mutant survivors** (sign-off's draw on the final bench): a per-context skip bit of one context, the
-  SRAM pattern check's reset value (cleared when a run starts, so unseen at the ports), a chip enable stuck
-  at 1 (extra reads never used) and one arm of the parking room count (a parked line waits longer).
-- **Coverage gaps**: the refetch phase's default arm (unreachable: six of eight codes used) and the reset
-  synchronizer's `test_mode` bypass (reachable, not exercised by the bench, which ties `test_mode` low).
-- **Duplicated code**: `flow/eco_procs.tcl` repeats five procedures of `flow/eco.tcl` for the stages after
-  the ECO, `flow/hold_fix.tcl` repeats the ECO's locked legalization, and `flow/hold_fix.sh` its route
-  retry loop, which the clock wires' hold and release steps (`flow/clock_wires.tcl`) wrap; `flow/eco.tcl` and `flow/eco.sh` are to share them once the ECO stage is run again, since any
-  edit to them reruns the ECO. The four SRAM wrappers share their 14-line hook-up to `hjp_sram_port`, since each
-  keeps its module name and ports; the four macro models are near copies, one per macro type.
+- **Mutant survivors** (sign-off's draw on the bench of commit d81047a, run outside `make signoff`): 28 of 30
+  caught, 20 of 20 in control. The bench's directed cases for the per-context skip bit and the parked
+  partial beat catch survivors 1 and 93 of pass 10. Two survive, and no port, register or MBIST result
+  can see either:
+  - The SRAM pattern check's reset value (`rtl/hjp_sram_port.sv`, request queue macro 0). Inverted, it
+    can set macro 0's sticky fail bit in the first cycle after a core reset. Only the MBIST sequencer
+    reads that bit, when a run finishes, and every run begins with a start whose clear resets every fail
+    bit two cycles later, while no start can be taken in the first cycle after a reset. With the mutant
+    applied by hand the bit was set after 43 of the 45 core resets of the `resets` run, and a reset in
+    the middle of a request-queue drain followed by a full March C- run still read all ten fail bits
+    clear.
+  - A chip enable stuck at 1 (context bank 0). The bank then also reads in every idle cycle. Both users
+    of its read data take it in the cycle after their own read, writes still need the write enable, and
+    the words that MBIST's broadcast writes then change are rewritten before they are next read. With
+    the mutant applied by hand every bench run and MBIST runs with a fault injected in each macro type
+    passed; one MBIST run made 77,865 extra reads.
+- **Coverage gap**: the refetch phase's default arm (unreachable: six of eight codes used). The reset
+  synchronizer's `test_mode` bypass is now covered by the bench's `resets` run (branch coverage 99.79%,
+  lines 99.79%, same run as the mutants).
+- **Duplicated code**: the four SRAM wrappers share their 14-line hook-up to `hjp_sram_port`, since each
+  keeps its module name and ports, and the four macro models are near copies, one per macro type. The
+  ECO and hold stages share their steps in `flow/eco_procs.tcl` and `flow/eco_route.sh`.
 - **Unscanned flops**: the TAP (asynchronous reset) and the reset synchronizers' first stages, 78 flops,
   stay out of the chains, as the specification's test section says.
 
@@ -197,7 +206,7 @@ as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: `signoff run signoff/hjp.toml --only lock,design,bench,mutants,coverage`, the reference model's self-test, the reset X simulation, the flow through global placement with its checks and the floorplan check, and `signoff run --early` on the placed database (about 15 minutes) |
-| `make` | RTL to GDS in `build/hjp/`: synthesis, floorplan, scan flops, power grid, placement, scan stitching, clock tree and repair, global route and repair, detailed route, ECO rounds against extracted parasitics (only the nets they touch routed again), threshold-voltage swap, hold repair at the fast corner (its route with the clock trunks held and the route stage's clock wires put back), fill, netlists, DEF and GDS; a stage reruns only when the contents of what it reads change |
+| `make` | RTL to GDS in `build/hjp/`: synthesis, floorplan, scan flops, power grid, placement, scan stitching, clock tree and repair, global route with the clock tree's early sinks moved behind buffers, and repair, detailed route, ECO rounds against extracted parasitics (only the nets they touch routed again), threshold-voltage swap, hold repair at the fast corner (every clock net held through each of these routes), fill, netlists, DEF and GDS; a stage reruns only when the contents of what it reads change |
 | `make signoff` | `make`, then the full `signoff run signoff/hjp.toml --record` on the build's netlist and layout (it writes `runs/signoff.csv`), with the own checks below and the hand-off views and their checks beside it; it fails if any of them fails |
 | `make views` | The hand-off views of the final database in `build/hjp/views/` (next section) |
 | `make check-views` | A consumer check of each view: LEF against GDS and DEF, Liberty arcs against flat timing at the ports, each SDC read alone, the chains traced in the netlist |
