@@ -240,5 +240,5 @@ which is pass 9's.
 Item                         Pass 10
 ===========================  ==========================================================================================
 Clock skew                   81.4 ps at SS by the own clock check (limit 80), 64.6 ps at FF; sign-off's clocks check passes
-Shift SDC view               4,839 endpoints behind clock gates with SE held at 1 are untimed in OpenSTA
+Shift SDC view               4,839 endpoints behind clock gates with SE held at 1 are untimed in OpenSTA; the shift constraints of commit 9292258 time all of them (run record, the shift-mode constraints)
 ===========================  ==========================================================================================

@@ -48,11 +48,18 @@ scripts outside the repository; the commands are those of the make targets.
    * - ``scripts/eco_vs_extract.py`` (an ECO round's estimate against its extraction)
      - an endpoint file whose second slack is not a number
      - ``/tmp/bad_eco.txt:2: slack is not a number: min {b/D} oops``
-   * - ``scripts/clock_wires.py compare`` (the hold stage's clock wires before and after its route)
-     - pass 8's route-stage DEF against its swapped database's DEF, over the 71 clock nets whose wires
-       the ECO's routes had changed
-     - ``nets compared: 71; with other wires: 69`` then ``clock_wires: wires differ on _49345_ ...``
-       (exit status 1); the same DEF against itself gave ``with other wires: 0``
+   * - ``scripts/clock_wires.py`` (every clock net's wires and held shapes before and after each ECO and
+       hold route)
+     - one point of ``clknet_0_clk`` moved by 36 nm in a DEF; one M2 shape edge moved by 9 nm in the held
+       shapes; pass 10's ECO database against its route stage
+     - ``nets compared: 1135; with other wires: 1``; ``with other shapes: 1``; "69 clock nets have other
+       wires than at the route stage" (each exit status 1)
+   * - ``make check-view-sdc`` (a mode's hand-off SDC read alone)
+     - pass 10's shift view, with ``scan_en`` held at the port
+     - 4,839 unconstrained endpoints and "608 clock gate enables held at 1 on 608 gates"
+   * - ``constraints/hjp_shift.sdc`` (its scan-flop guards)
+     - copies matching ``SDFX*`` and filtering ``SEX``
+     - "scan_en has loads but no cell matches ref_name SDF*"; "9987 scan flops but 0 SE pins"
 
 The real design also failed two of them: on pass 1's global-route database the chain check found registers
 whose clock traces to no port and the scan shift simulation found 73,798 of 315,921 checks unknown
