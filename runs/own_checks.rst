@@ -59,7 +59,7 @@ scripts outside the repository; the commands are those of the make targets.
      - 4,839 unconstrained endpoints and "608 clock gate enables held at 1 on 608 gates"
    * - ``constraints/hjp_shift.sdc`` (its scan-flop guards)
      - copies matching ``SDFX*`` and filtering ``SEX``
-     - "scan_en has loads but no cell matches ref_name SDF*"; "9987 scan flops but 0 SE pins"
+     - "shift: scan_en has loads but no cell matches ref_name SDF*"; "shift: 9987 scan flops but 0 SE pins"
 
 The real design also failed two of them: on pass 1's global-route database the chain check found registers
 whose clock traces to no port and the scan shift simulation found 73,798 of 315,921 checks unknown
