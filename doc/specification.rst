@@ -428,7 +428,8 @@ arrival at SS, and each load of a buffer (a register's or SRAM's clock pin, or a
 sink arrives more than 60 ps before the tree's latest moves behind a buffer of that driver's master,
 placed beside it. A second pass catches loads that the first left early. On pass 10's tree this moved
 6,762 and then 2,213 loads behind 485 buffers and took the skew at global route from 83.2 to 69.6 ps, with
-insertion 3.4 ps later (run records, clock skew: gated registers and the early sinks).
+insertion 3.4 ps later, and to 67.0 ps at SS and 55.9 ps at FF once routed (run records, clock skew: gated
+registers and the early sinks).
 
 ``reg_clk`` and ``tck`` enter on the south edge and drive small local trees next to the register port and
 the TAP.

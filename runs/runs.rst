@@ -380,3 +380,14 @@ pass 4, whose figures are from extracted parasitics of the routed layout.
      - 
      -
      - `closure.rst`, "The ECO and hold stages hold every clock wire": 0 of 1,135 clock nets changed per route
+   * - Early sinks moved (two passes), detailed route of the trial build, own clock check on its extraction
+     - 9329060 with 260b45c's procedures (a ``build`` folder outside the checkout)
+     - detailed route
+     - not run
+     - not run
+     - not run
+     - 0
+     - none (router)
+     - 
+     -
+     - `closure.rst`: own check's skew 67.0 ps slow, 55.9 ps fast; insertion 303.6 / 225.1 ps; passes

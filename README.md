@@ -18,8 +18,8 @@ four-state reset, the bumps). The table below holds pass 10's figures.
 
 Since pass 10 four changes have landed, each run on pass 10's stages but not yet in one full build
 (`runs/closure.rst`, "Clock skew: gated registers and the early sinks" and the sections after it). The
-global route stage now moves the clock tree's early sinks behind a buffer, which reads 69.6 ps of skew at
-global route against 83.2 ps for pass 10's. The ECO and hold stages hold every clock wire through their
+global route stage now moves the clock tree's early sinks behind a buffer: on pass 10's tree the own
+clock check then reads 67.0 ps at SS and 55.9 ps at FF on the routed layout, against 81.4 and 64.6 ps. The ECO and hold stages hold every clock wire through their
 routes. The shift constraints hold `scan_en` at the scan flops, so the shift view times every register
 and passes its check. The bench catches two more mutants. The open row is `clock-skew` in
 `signoff/pending`, until a full build measures it. The picture is pass 10's GDS (`scripts/gds_png.py`), every
@@ -94,9 +94,10 @@ No row of sign-off's checks is open in pass 10. The project's own targets that a
   and not kept, and one was kept: the global route stage moves every load whose earliest sink arrives more
   than 60 ps before the tree's latest behind a buffer of its driver's master, in two passes (commit
   260b45c). On pass 10's tree that reads 69.6 ps and 309.3 ps at SS at global route (83.2 and 305.9 ps
-  before), 52.1 ps at FF, with setup +28.1 ps. Global-route estimates of single sinks differed from the
-  extraction by up to 14.3 ps, so a full build has to measure it; the row stays open until then
-  (`runs/closure.rst`, "Clock skew: gated registers and the early sinks").
+  before), 52.1 ps at FF, with setup +28.1 ps. Routed in detail from that global route, the check passes
+  with its own extraction: 67.0 ps and 303.6 ps at SS, 55.9 ps and 225.1 ps at FF (7.0 ps over the 60 ps
+  planned). The row stays open until a full build measures the final layout (`runs/closure.rst`, "Clock
+  skew: gated registers and the early sinks").
 - **Setup margin.** Setup is met by 3.6 ps at SS, after two ECO rounds and the threshold-voltage swap.
   Much of what the repair fights is the nets that cross the two context-store banks on M6, the only
   horizontal layer over them below M8. The specification keeps signal routing on M1 to M7, so M8 is not
