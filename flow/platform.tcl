@@ -34,12 +34,12 @@ proc cell_libs {flavour corner} {
 # Fractional drives congest pins; DFFHQx4 has no scan twin
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 
-# The hand-off netlist with the slow corner's libraries, for the stand-alone
+# The hand-off netlist with one corner's libraries, for the stand-alone
 # timer's view checks
-proc read_slow_netlist {verilog} {
+proc read_corner_netlist {corner verilog} {
   suppress_msg 1212
   foreach flavour $::vt_flavours {
-    foreach lib [cell_libs $flavour SS] {
+    foreach lib [cell_libs $flavour $corner] {
       read_liberty $lib
     }
   }
@@ -48,4 +48,8 @@ proc read_slow_netlist {verilog} {
   }
   read_verilog $verilog
   link_design hjp
+}
+
+proc read_slow_netlist {verilog} {
+  read_corner_netlist SS $verilog
 }

@@ -88,17 +88,7 @@ close $handle
 puts "model            $model: [llength $model_inputs] inputs, [llength $model_outputs] outputs, clocks $model_clocks, [dict size $model_arcs] arcs"
 
 # Flat design at this corner
-suppress_msg 1212
-foreach flavour $vt_flavours {
-  foreach lib [cell_libs $flavour $corner] {
-    read_liberty $lib
-  }
-}
-foreach lib $macro_libs {
-  read_liberty $lib
-}
-read_verilog $views/hjp.v
-link_design hjp
+read_corner_netlist $corner $views/hjp.v
 read_spef $views/hjp.spef
 
 # The model's constraints less port delays, loads and derates, as write_timing_model sets them aside

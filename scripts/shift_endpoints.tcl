@@ -10,17 +10,7 @@ if {[info exists ::env(CORNER)]} {
 }
 
 # One corner
-suppress_msg 1212
-foreach flavour $vt_flavours {
-  foreach lib [cell_libs $flavour $corner] {
-    read_liberty $lib
-  }
-}
-foreach lib $macro_libs {
-  read_liberty $lib
-}
-read_verilog $views/hjp.v
-link_design hjp
+read_corner_netlist $corner $views/hjp.v
 read_spef $views/hjp.spef
 
 # Budgets count from the mean clock arrival of the built tree

@@ -850,6 +850,17 @@ module hjp_tb;
       fail($sformatf("IDCODE read %h", captured[31:0]));
   endtask
 
+  // Stale lines from the NIC three edges after the next core reset ends
+  task automatic spurious_after_next_release(input int lines);
+    longint previous_release;
+    previous_release = release_edge;
+    while (release_edge == previous_release)
+      @(posedge clk);
+    while (cycle < release_edge + 3)
+      @(posedge clk);
+    u_nic.spurious_lines = lines;
+  endtask
+
   task automatic check_stale_after_reset(input longint release_at);
     logic [47:0] stale;
     logic [47:0] lines;
@@ -955,15 +966,7 @@ module hjp_tb;
         if (value != 32'h0000_00FF)
           fail($sformatf("a write held across a core reset read back %h", value));
       end
-      begin
-        longint previous_release;
-        previous_release = release_edge;
-        while (release_edge == previous_release)
-          @(posedge clk);
-        while (cycle < release_edge + 3)
-          @(posedge clk);
-        u_nic.spurious_lines = 1;
-      end
+      spurious_after_next_release(1);
     join
     check_stale_after_reset(release_edge);
     first_request_edge = -1;
@@ -1134,15 +1137,7 @@ module hjp_tb;
                            s_axis_tready, req_valid, m_axis_tvalid));
         end
       end
-      begin
-        longint previous_release;
-        previous_release = release_edge;
-        while (release_edge == previous_release)
-          @(posedge clk);
-        while (cycle < release_edge + 3)
-          @(posedge clk);
-        u_nic.spurious_lines = 2;
-      end
+      spurious_after_next_release(2);
     join
     ingest_allowed = 1'b0;
     check_read(REG_CTRL, 32'h0, "CTRL after a test_mode reset");
