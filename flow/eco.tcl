@@ -331,7 +331,11 @@ foreach inst [$block getInsts] {
     lappend split_buffers $inst
   }
 }
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+# No buffer removal: removing a buffer merges the global routes of its two
+# nets at its pins, and a route loaded from the routed database's guides need
+# not end there. The release 1.1 build stopped so (GRT-0703) in round 1, on a
+# layout whose global route stage had moved clock sinks behind buffers.
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
 hold_repair $eco_hold_margin
 foreach inst $split_buffers {
   $inst setDoNotTouch 0
