@@ -8,13 +8,12 @@ lines come back on the north edge, and match pairs leave for the DMA writer on t
 port, the TAP and the scan ports are on the south edge, and the core clock enters at the southwest corner.
 The interface specification defines what happens at the ports and registers.
 
-The figures in these notes are from pass 10: ``make signoff THREADS=14`` in a clean checkout of commit
-187eed6 with ``build/`` empty, and the full sign-off run with ``--record`` in it (run record "Closure
-passes", section "Pass 10: the clean-checkout build"). Its layout is byte for byte pass 9's and its figures
-equal pass 9's, so the sections below that cite pass 9's records hold for it. Each table says which check
-gave its figures. Outline, budgets and grid are settings of the flow, not results. Sign-off passes at level
-``hjp``; the project's own clock check misses its skew limit by 1.4 ps at the slow corner, so the block is
-not yet a finished hand-off (Open items).
+The figures in these notes are from the release 1.1 build: ``make signoff THREADS=14`` in a clean
+checkout with ``build/`` empty, resumed from the ECO stage after a change to that stage, and the full
+sign-off run with ``--record`` in it (run record "Closure passes", section "Release 1.1: the clean-checkout
+build"). Each table says which check gave its figures. Outline, budgets and grid are settings of the flow,
+not results. Sign-off passes at level ``hjp``, and so does every own check of the project, the clock
+check's insertion delay and skew at both corners included.
 
 Outline
 -------
@@ -71,15 +70,15 @@ specification limits to 350 ps, and the spread from the earliest to the latest s
 ================================================  ========  ========  ========  =====================
 Figure                                            SS        TT        FF        From
 ================================================  ========  ========  ========  =====================
-``clk`` mean arrival                              251.9 ps  205.7 ps  182.1 ps  sign-off clocks check
-``clk`` port registers off the mean, at most      36.6 ps   32.8 ps   31.6 ps   sign-off clocks check
-``clk`` earliest sink                             221.6 ps  not run   159.5 ps  own clock check
-``clk`` latest sink (insertion delay)             303.0 ps  not run   224.0 ps  own clock check
-``clk`` skew                                      81.4 ps   not run   64.6 ps   own clock check
-``reg_clk`` mean arrival                          140.6 ps  108.2 ps  91.6 ps   sign-off clocks check
-``reg_clk`` port registers off the mean, at most  3.8 ps    2.3 ps    2.2 ps    sign-off clocks check
-``tck`` mean arrival                              133.1 ps  102.3 ps  86.1 ps   sign-off clocks check
-``tck`` port registers off the mean, at most      11.1 ps   6.3 ps    5.3 ps    sign-off clocks check
+``clk`` mean arrival                              270.9 ps  220.6 ps  194.9 ps  sign-off clocks check
+``clk`` port registers off the mean, at most      23.3 ps   21.6 ps   22.4 ps   sign-off clocks check
+``clk`` earliest sink                             237.2 ps  not run   169.8 ps  own clock check
+``clk`` latest sink (insertion delay)             304.3 ps  not run   225.7 ps  own clock check
+``clk`` skew                                      67.0 ps   not run   55.9 ps   own clock check
+``reg_clk`` mean arrival                          140.2 ps  107.9 ps  91.2 ps   sign-off clocks check
+``reg_clk`` port registers off the mean, at most  3.7 ps    2.2 ps    2.2 ps    sign-off clocks check
+``tck`` mean arrival                              135.4 ps  103.9 ps  87.5 ps   sign-off clocks check
+``tck`` port registers off the mean, at most      12.9 ps   7.1 ps    4.3 ps    sign-off clocks check
 ================================================  ========  ========  ========  =====================
 
 The sign-off clocks check times func mode with extracted parasitics and allows port registers 47.15 ps off
@@ -87,9 +86,10 @@ the mean of ``clk``. The own clock check (``make check-clock``) takes every ``cl
 gates and SRAM clock pins) with extracted parasitics, propagated clocks and no derates, at the slow and fast
 corners only. Its skew is the latest late arrival less the earliest early arrival, the early ones taken
 with the low ends of the kit's Liberty pin-capacitance ranges (run record "Closure passes", section "Clock
-skew: the early-late gap and the wire round the context store"); midway between each
-sink's early and late arrival, pass 9's sinks span 69.2 ps at SS (run record "Closure passes", section
-"Clock skew on pass 9").
+skew: the early-late gap and the wire round the context store"). The global route stage puts a buffer
+ahead of the loads that arrive more than 60 ps before the latest sink, which raised the mean arrival of
+``clk`` at SS from 251.9 ps in pass 10 to 270.9 ps; the chip's spine balances to the figure above (run
+record "Closure passes", section "Clock skew: gated registers and the early sinks").
 
 Port budgets
 ------------
@@ -162,16 +162,17 @@ Supply pins  48 per net, one on each of the four M9 straps under each pad
 Feed points  240 per net, five along each of those straps
 ===========  ============================================================
 
-Sign-off's power and ir checks give pass 10's figures on the activity of the workload run (``test=workload``,
-func mode, TT):
+Sign-off's power and ir checks give the release 1.1 build's figures on the activity of the workload run
+(``test=workload``, func mode, TT):
 
 ==========================  ==============================================================  =====
-Figure                      Pass 10                                                         Limit
+Figure                      Release 1.1                                                     Limit
 ==========================  ==============================================================  =====
-Workload power              86.29 mW                                                        none
+Workload power              91.93 mW                                                        none
 SRAM part of it (estimate)  53.88 mW                                                        none
-Static drop, VDD            1.62% (11.3 mV), at a response register under the north edge    2.4%
-Static drop, VSS            1.77% (12.4 mV), at the upper queue SRAM on the west edge       2.4%
+Clock network part of it    17.88 mW                                                        none
+Static drop, VDD            1.65% (11.6 mV)                                                 2.4%
+Static drop, VSS            1.78% (12.5 mV)                                                 2.4%
 ==========================  ==============================================================  =====
 
 The specification allows a static drop of 3% per rail at 1.25 times the sustained-probe power, which is 2.4%
@@ -206,6 +207,11 @@ the chip either chains it or selects it with a multiplexer. The TAP starts the M
 reads its result. The test description gives the chains, the modes, the TAP instructions and the MBIST
 sequence.
 
+In the release 1.1 build the 16 chains hold 625 flops (chains 0 to 2) or 624 (the rest), 9,987 in all,
+with 1,284 lockup latches; a load takes as many shift cycles as the longest chain has flops. The
+gate-level shift simulation (``make scan-shift-final``) shifts them at 100 MHz for 657 cycles and passes. The MBIST of all ten SRAMs, started and polled through the TAP, takes 19,894
+core cycles on the routed netlist (``make mbist-tap-final``; the specification allows 50,000).
+
 Hand-off views
 --------------
 
@@ -230,15 +236,16 @@ corner to cover the missing corners.
 Open items
 ----------
 
-In the full sign-off run of pass 10 (run record "Closure passes", section "Pass 10: the clean-checkout
-build"), as in pass 9's, every check passes: setup (+3.6 ps at SS), hold (+5.3 ps at FF), slew,
+In the full sign-off run of the release 1.1 build (run record "Closure passes", section "Release 1.1: the
+clean-checkout build") every check passes: setup (+10.4 ps at SS), hold (+5.1 ps at FF), slew,
 capacitance and the port buffers at every corner and in every mode, routing, DRC and LVS. The project's
-own misses stand in the open-item list (``signoff/pending``). The views are those of pass 10's layout,
-which is pass 9's.
+own checks pass too, and the open-item list (``signoff/pending``) has no row. The views are those of the
+release 1.1 layout, and each passed its consumer check in the same build.
 
 ===========================  ==========================================================================================
-Item                         Pass 10
+Item                         Release 1.1
 ===========================  ==========================================================================================
-Clock skew                   81.4 ps at SS by the own clock check (limit 80), 64.6 ps at FF; sign-off's clocks check passes
-Shift SDC view               4,839 endpoints behind clock gates with SE held at 1 are untimed in OpenSTA; the shift constraints of commit 9292258 time all of them (run record, the shift-mode constraints)
+Clock skew                   67.0 ps at SS by the own clock check (limit 80, 60 planned), 55.9 ps at FF; sign-off's clocks check passes
+Shift SDC view               every register timed in OpenSTA; the view's check reads no unconstrained endpoint
+SRAM figures                 every timing, power and drop figure that involves the SRAMs rests on their typical-only models
 ===========================  ==========================================================================================

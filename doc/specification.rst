@@ -429,7 +429,8 @@ sink arrives more than 60 ps before the tree's latest moves behind a buffer of t
 placed beside it. A second pass catches loads that the first left early. On pass 10's tree this moved
 6,762 and then 2,213 loads behind 485 buffers and took the skew at global route from 83.2 to 69.6 ps, with
 insertion 3.4 ps later, and to 67.0 ps at SS and 55.9 ps at FF once routed (run records, clock skew: gated
-registers and the early sinks).
+registers and the early sinks). The release 1.1 build's final layout reads the same, 67.0 ps and 304.3 ps
+of insertion at SS, 55.9 ps and 225.7 ps at FF (run records, release 1.1).
 
 ``reg_clk`` and ``tck`` enter on the south edge and drive small local trees next to the register port and
 the TAP.

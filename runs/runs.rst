@@ -391,3 +391,16 @@ pass 4, whose figures are from extracted parasitics of the routed layout.
      - 
      -
      - `closure.rst`: own check's skew 67.0 ps slow, 55.9 ps fast; insertion 303.6 / 225.1 ps; passes
+   * - Release 1.1: ``make signoff THREADS=14`` in a clean checkout with ``build/`` empty (resumed from the
+       ECO stage after its first try stopped with GRT-0703), then ``signoff run --release``
+     - a30a249 (to detailed route), 0f45606 (ECO to GDS, sign-off), 9f7163a (release run)
+     - GDS; full sign-off run with ``--record``: SIGNOFF PASS, 28 checks; every own check passes (own
+       clock check 67.0 ps slow, 55.9 ps fast); release run: SIGNOFF PASS, 29 checks
+     - +10.4 (sign-off, SS)
+     - 0
+     - +5.1 (sign-off, FF)
+     - 0 (28.53% of resources)
+     - none (router, sign-off's drc)
+     - 69,085
+     - 9,855.5 (sign-off's count)
+     - `closure.rst`, "Release 1.1: the clean-checkout build"

@@ -6,24 +6,36 @@ memory, reads the bucket's 64-byte lines through the NIC's RDMA engine with up t
 compares the key with the four slots of every line, follows the chain and streams (probe row ID, build
 row ID) pairs to the DMA writer. It is one flat ASAP7 block on a 943 ps core clock with ten SRAM macros.
 
-![Routed layout of pass 10, GDS](runs/layout_gds.png)
+![Routed layout of the release 1.1 build, GDS](runs/layout_gds.png)
 
-**The block is not signed off.** The last full build, pass 10 (`runs/closure.rst`, "Pass 10: the
-clean-checkout build"), is `make signoff THREADS=14` in a fresh clone of commit 187eed6 with `build/` empty.
-It gave **SIGNOFF PASS** at level `hjp`, 28 checks passed: setup +3.6 ps at SS and hold +5.3 ps at FF in
-every mode, no slew or capacitance pin over, no routing marker. Two of the own checks failed on it: the
-clock check at the slow corner (skew 81.4 ps against 80; 60 planned) and the shift-mode SDC view's consumer
-check. The other own checks pass (SLVT share, utilization, chains, scan shift, MBIST through the TAP, the
-four-state reset, the bumps). The table below holds pass 10's figures.
+## Release 1.1
 
-Since pass 10 four changes have landed, each run on pass 10's stages but not yet in one full build
-(`runs/closure.rst`, "Clock skew: gated registers and the early sinks" and the sections after it). The
-global route stage now moves the clock tree's early sinks behind a buffer: on pass 10's tree the own
-clock check then reads 67.0 ps at SS and 55.9 ps at FF on the routed layout, against 81.4 and 64.6 ps. The ECO and hold stages hold every clock wire through their
-routes. The shift constraints hold `scan_en` at the scan flops, so the shift view times every register
-and passes its check. The bench catches two more mutants. The open row is `clock-skew` in
-`signoff/pending`, until a full build measures it. The picture is pass 10's GDS (`scripts/gds_png.py`), every
-layer in KLayout's default colours, text hidden. Release 1.0 (pass 7) is described further down.
+**Release 1.1 is signed off:** both sign-off runs below end in SIGNOFF PASS, and every own check passes.
+Release 1.1 is tag `release-1.1`, the commit that records it; from 0f45606 it differs only in records,
+documents and `signoff/pending`. Its build is `make signoff THREADS=14` in a fresh clone with `build/`
+empty (`runs/closure.rst`, "Release 1.1: the clean-checkout build"): commit a30a249 from synthesis to
+detailed route, then, after that build's ECO stage stopped on an OpenROAD error (GRT-0703), commit 0f45606
+(which changes only the ECO's repair call) from the ECO stage to GDS in the same checkout and `build/`.
+Make reruns a stage when the contents of its inputs change, so the stages that were kept are those that a
+clean build of 0f45606 makes; one uninterrupted build of the tag has not been run.
+
+- The full `signoff run signoff/hjp.toml --record --out build/signoff/hjp -j 8` of that `make signoff`:
+  **SIGNOFF PASS** at level `hjp`, 28 checks passed (`runs/excerpts/release_1.1_signoff.txt`). Every own
+  check of the same make passes: the clock check at both corners (insertion 304.3 ps and skew 67.0 ps at
+  SS, 225.7 and 55.9 ps at FF), SLVT share, utilization, chains, scan shift, MBIST through the TAP, the
+  four-state reset, the bumps, and each hand-off view's consumer check. `make signoff` exited with 0.
+- `signoff run signoff/hjp.toml --release --out build/signoff/release -j 6` on the same build, in the
+  checkout advanced to 9f7163a (the clock-skew row removed): **SIGNOFF PASS**, 29 checks passed, the 28
+  above and `record`, whose 17 figures equal those that the `--record` run wrote to `runs/signoff.csv`
+  (`runs/excerpts/release_1.1.txt`).
+- Closed since release 1.0: clock skew (81.4 ps in pass 10, now 67.0 ps, by moving the tree's early sinks
+  behind buffers at global route), the shift-mode SDC view (every register timed), the ECO's and hold
+  stage's clock wires (held, 0 of 1,620 clock nets changed by any route), mutant survivors 1 and 93.
+- Open: no row in `signoff/pending` (the bench has no open-item file). The skew is 7.0 ps over the 60 ps
+  that the specification plans (limit 80). The known weaknesses are listed below.
+
+The picture is the release 1.1 GDS (`scripts/gds_png.py`), every layer in KLayout's default colours, text
+hidden. Release 1.0 is described further down.
 
 ## RTL freeze
 
@@ -46,78 +58,78 @@ and new register blocks matched on 50,154 random reads. The first timing-driven 
 
 ## Targets and results
 
-Each row names the run that gave its figure. "Pass 10" is `make signoff THREADS=14` in a clean checkout of
-commit 187eed6 with `build/` empty, whose full `signoff run signoff/hjp.toml --record --out
-build/signoff/hjp -j 8` wrote `runs/signoff.csv` (`runs/closure.rst`, `runs/excerpts/pass10_signoff.txt`);
-its layout and every figure below equal pass 9's. "Pass 7" is the release 1.0 build from a clean checkout
-of commit 666eb65 with `build/` empty; "own checks" are the project's scripts on the same layout, run by
-the same `make signoff`.
+Each row names the run that gave its figure. "Release 1.1" is the build above: its full `signoff run
+signoff/hjp.toml --record --out build/signoff/hjp -j 8` wrote `runs/signoff.csv`, and "own checks" are the
+project's scripts on the same layout, run by the same `make signoff`. "Pass 10" is the previous
+clean-checkout build (commit 187eed6), given for comparison.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Sustained probe rate (`bench_lines_per_cycle`) | at least 0.8 lines per cycle | 0.824 | pass 10, sign-off bench `test=workload` |
-| Response pin to hop request pin (`bench_hop_cycles`) | at most 6 cycles | 4 | pass 10, `test=latency` |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 19 of 20 (28 of 30, 20 of 20 on the bench of commit d81047a) | pass 10, mutants check; `signoff run --only` on d81047a |
-| Line and branch coverage | 90% each | 99.79% of lines, 99.57% of branches (99.79% of branches on d81047a) | pass 10, coverage check; `signoff run --only` on d81047a |
-| Gate-level bench on the final netlist | passes | passes (24 runs) | pass 10, gatesim check |
-| Placed setup slack, func, slow corner, ideal clocks | within 5% of 943 ps (-47 ps) | -13.5 ps, +5.6 ps after the tree's repair | pass 10 (as pass 7), `place` and `5_1_cts` reports |
-| Setup and hold in every mode, SS, TT and FF, with OCV | no negative slack | met everywhere: setup +3.6 ps at SS, hold +5.3 ps at FF (+26.6 ps at SS, +14.8 ps at TT) | pass 10 |
-| Slew, capacitance | Liberty's limits | no pin over at SS, TT or FF; every input port buffered | pass 10 |
-| Insertion delay from the corner pin, every `clk` sink, each corner | at most 350 ps | 303.0 ps slow, 224.0 ps fast | own clock check, pass 10 |
-| Clock skew over every `clk` sink, each corner | at most 80 ps (60 planned) | 81.4 ps slow (missed by 1.4 ps), 64.6 ps fast; the check takes the latest late arrival less the earliest early one (midway arrivals span 69.2 ps) | same |
-| Clock-pin slew, port registers near the mean arrival | sign-off's clocks check | every item passes: port registers at most 36.6 ps off the mean at SS (limit 47.15), clock-pin slew 43.3 ps at TT (limit 60) | pass 10 |
-| Longest scan chain over the shortest | at most 2% | 0.16% (625 and 624 flops, 16 chains, 1,284 lockup latches) | `make check-chains`, pass 10 |
-| Scan shift through every chain | passes | passes, 361,213 checks | `make scan-shift-final`, pass 10 |
-| Four-state reset simulation | no control output unknown | passes on the RTL and on the routed netlist | `make reset-x` (CI, commit 42e9a95), `make reset-x-final` (pass 10) |
-| MBIST through the TAP on every macro | within 50,000 core cycles on the routed netlist | passes in 19,894 cycles | `make mbist-tap-final`, pass 10 |
-| SLVT share of cells | at most 25% | 2.75% (1,750 of 63,717 cells) | `make check-slvt`, pass 10 |
+| Sustained probe rate (`bench_lines_per_cycle`) | at least 0.8 lines per cycle | 0.824 | release 1.1, sign-off bench `test=workload` |
+| Response pin to hop request pin (`bench_hop_cycles`) | at most 6 cycles | 4 | release 1.1, `test=latency` |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 20 of 20 (pass 10: 27 of 30, 19 of 20) | release 1.1, mutants check |
+| Line and branch coverage | 90% each | 99.79% of lines, 99.79% of branches (pass 10: 99.57% of branches) | release 1.1, coverage check |
+| Gate-level bench on the final netlist | passes | passes (24 runs) | release 1.1, gatesim check |
+| Placed setup slack, func, slow corner, ideal clocks | within 5% of 943 ps (-47 ps) | -13.5 ps, +5.6 ps after the tree's repair (as pass 10) | release 1.1, `place` and `5_1_cts` reports |
+| Setup and hold in every mode, SS, TT and FF, with OCV | no negative slack | met everywhere: setup +10.4 ps at SS (pass 10: +3.6), hold +5.1 ps at FF (+27.1 ps at SS, +13.1 ps at TT); shift setup +194.7 ps at SS | release 1.1 |
+| Slew, capacitance | Liberty's limits | no pin over at SS, TT or FF; every input port buffered | release 1.1 |
+| Insertion delay from the corner pin, every `clk` sink, each corner | at most 350 ps | 304.3 ps slow, 225.7 ps fast (pass 10: 303.0, 224.0) | own clock check, release 1.1 |
+| Clock skew over every `clk` sink, each corner | at most 80 ps (60 planned) | 67.0 ps slow, 55.9 ps fast (pass 10: 81.4, 64.6); 7.0 ps over the planned 60 ps at SS. The check takes the latest late arrival less the earliest early one | same |
+| Clock-pin slew, port registers near the mean arrival | sign-off's clocks check | every item passes: port registers at most 23.3 ps off the mean at SS (limit 47.15; pass 10: 36.6), clock-pin slew 34.9 ps at TT (limit 60) | release 1.1 |
+| Longest scan chain over the shortest | at most 2% | 0.16% (625 and 624 flops, 16 chains, 1,284 lockup latches) | own checks, release 1.1 |
+| Scan shift through every chain | passes | passes, 361,213 checks | `make scan-shift-final`, release 1.1 |
+| Four-state reset simulation | no control output unknown | passes on the RTL and on the routed netlist (124,414 samples) | `make reset-x` (CI), `make reset-x-final` (release 1.1) |
+| MBIST through the TAP on every macro | within 50,000 core cycles on the routed netlist | passes in 19,894 cycles | `make mbist-tap-final`, release 1.1 |
+| SLVT share of cells | at most 25% | 3.67% (2,358 of 64,330 cells; pass 10: 2.75%) | own checks, release 1.1 |
 | Starting utilization | 54% | 54.0% | floorplan |
 | Outline | about 1.4:1, long edges north and south; die at most 32,621 um2 | core 208.386 x 149.040 um, die 212.706 x 153.360 um (32,620.6 um2), fixed at RTL freeze | floorplan; goals check passes |
-| Placed instances | about 50,000 (estimate) | 68,472 before fill (1,867 HB hold buffers, 1,284 lockup latches); 62.08% utilization | pass 10 |
-| Global-route overflow | none | none (28.53% of resources) | pass 10 (its global route guides equal pass 7's) |
-| Routing and DRC | no marker | no router marker; routing, lvs and drc pass | pass 10 |
-| Workload power | | 86.29 mW (sign-off's count; the SRAMs' share rests on typical-only models) | pass 10 |
-| Static IR drop at workload power | at most 2.4% | VDD 1.62% (11.3 mV), VSS 1.77% (12.4 mV) | pass 10 |
+| Placed instances | about 50,000 (estimate) | 69,085 before fill (1,980 HB hold buffers, 1,284 lockup latches); 62.61% utilization (pass 10: 68,472) | release 1.1 |
+| Global-route overflow | none | none | release 1.1 |
+| Routing and DRC | no marker | no router marker; routing, lvs and drc pass | release 1.1 |
+| Workload power | | 91.93 mW (pass 10: 86.29 mW); the clock network's part is 17.88 mW, against 12.21 mW in release 1.0's run, and the SRAMs' 53.88 mW rests on typical-only models | release 1.1 |
+| Static IR drop at workload power | at most 2.4% | VDD 1.65% (11.6 mV), VSS 1.78% (12.5 mV) (pass 10: 1.62%, 1.77%) | release 1.1 |
 
 ## Open items and known weaknesses
 
-No row of sign-off's checks is open in pass 10. The project's own targets that are missed have rows in
-`signoff/pending`; the figures are pass 10's (equal to pass 9's) unless a bullet says otherwise.
+No row is open in `signoff/pending`: sign-off's checks pass in release 1.1, and so does every own target.
+The weaknesses below stand; the figures are release 1.1's unless a bullet says otherwise.
 
-- **Clock skew.** 81.4 ps at the slow corner by the own clock check in pass 10 (limit 80, 60 planned), the
-  latest late arrival less the earliest early one. Read on pass 10's extraction, gated registers arrive
-  23.3 ps after the ungated ones of their own leaf on average, since a clock gate stands in for a
-  register while the tree is built, and the earliest sinks are many ungated registers on short branches
-  (4,520 arrive early before 233 ps). The early-late gap of each sink (about 4.5%, the kit's Liberty
-  pin-capacitance ranges) and a branch routed 125 um round context-store bank 0 add to it. Within the
-  specification (signal routing on M1 to M7) eight changes to the tree and global route stages were tried
-  and not kept, and one was kept: the global route stage moves every load whose earliest sink arrives more
-  than 60 ps before the tree's latest behind a buffer of its driver's master, in two passes (commit
-  260b45c). On pass 10's tree that reads 69.6 ps and 309.3 ps at SS at global route (83.2 and 305.9 ps
-  before), 52.1 ps at FF, with setup +28.1 ps. Routed in detail from that global route, the check passes
-  with its own extraction: 67.0 ps and 303.6 ps at SS, 55.9 ps and 225.1 ps at FF (7.0 ps over the 60 ps
-  planned). The row stays open until a full build measures the final layout (`runs/closure.rst`, "Clock
-  skew: gated registers and the early sinks").
-- **Setup margin.** Setup is met by 3.6 ps at SS, after two ECO rounds and the threshold-voltage swap.
-  Much of what the repair fights is the nets that cross the two context-store banks on M6, the only
-  horizontal layer over them below M8. The specification keeps signal routing on M1 to M7, so M8 is not
-  open to them.
+- **Clock skew against the plan.** The own clock check reads 67.0 ps at SS and 55.9 ps at FF (limit 80
+  ps), 7.0 ps over the 60 ps that the specification plans at SS. The global route stage moves every load
+  whose earliest sink arrives more than 60 ps before the tree's latest behind a buffer, in two passes
+  (6,762 and then 2,213 loads, behind 485 buffers, in this build). The latest sinks are the refetch group
+  marks, as in pass 10. What is left was not broken down on this layout; on pass 10's extraction the
+  spread inside single level-5 subtrees was 50 to 61 ps, and each sink's early and late arrivals differ by
+  about 4.5% (the kit's Liberty pin-capacitance ranges) (`runs/closure.rst`, "Clock skew: gated registers
+  and the early sinks").
+- **Clock power.** The clock network draws 17.88 mW of the workload's 91.93 mW, against 12.21 mW in
+  release 1.0's run, whose tree stage is the same; the sequential, combinational and SRAM parts are within
+  0.1 mW of that run's. The early-sink buffers and their wires are the clock network's change since then.
+  No power limit is set for the block.
+- **Setup margin.** Setup is met by 10.4 ps at SS after two ECO rounds (the swap stage found no path under
+  3.0 ps). Much of what the repair fights is the nets that cross the two context-store banks on M6, the
+  only horizontal layer over them below M8. The specification keeps signal routing on M1 to M7.
+- **ECO repair moves.** The ECO rounds repair setup without buffer removal (commit 0f45606). In the
+  release 1.1 build's first try, `repair_timing` stopped with GRT-0703 ("No segment was found in the
+  routing that connects to the pin position") after its first row. Removing a buffer joins the global
+  routes of its two nets at its pins, where the router looks for a segment ending at each pin, and the
+  routes of a routed database come from its guides, which need not end there. The message names no net,
+  so which move failed was not confirmed; with the option both rounds ran through.
 - **Spacing beside held clock wires.** The ECO and hold stages hold every clock net through their routes
-  (0 of 1,135 changed in a run on pass 10's route stage). The router keeps a net's wide-spacing rule only
-  against shapes it may move, so new signal wires beside the 61 clock nets with a non-default rule keep
-  the kit's minimum spacing from them: 17 such pairs in that run, 10 in pass 10's final layout, which
-  passed sign-off. Their coupling is in the extraction.
-- **ECO estimates.** An ECO round's repair judges the nets that it routes again by placement estimates,
-  and in pass 8 those routes came out longer in the crowded channels beside the context-store banks: the
-  second round saw +10.8 ps and routed to -36.9 ps. The threshold-voltage swap stage, which changes no
-  wire, closed setup after it. A third trial that would keep the ECO to such moves
-  (`repair_timing -sequence vt_swap`) stopped with a segmentation fault.
+  (0 of 1,620 changed by each of the three routes of release 1.1). The router keeps a net's wide-spacing
+  rule only against shapes it may move, so new signal wires beside the clock nets with a non-default rule
+  keep the kit's minimum spacing from them: 17 such pairs in a run on pass 10's route stage, 10 in pass
+  10's final layout. They were not counted on the release 1.1 layout, which passed sign-off's routing and
+  DRC checks. Their coupling is in the extraction.
+- **ECO estimates.** An ECO round's repair judges the nets that it routes again by placement estimates.
+  In release 1.1 round 1 repaired to +10.6 ps and routed to -2.0 ps; round 2 routed to +10.4 ps. In pass 8
+  the second round saw +10.8 ps and routed to -36.9 ps, and the swap stage closed setup after it.
 - **Lockup latches.** The rule picks 1,283 links (of 9,971) in pass 7, about 280 um2 of latches. It rests on the
   smallest link budget and a 99th-percentile margin, so a few links that it skips can still miss hold after
   routing; hold repair covers them.
-- **Mutant survivors** (sign-off's draw on the bench of commit d81047a, run outside `make signoff`): 28 of 30
-  caught, 20 of 20 in control. The bench's directed cases for the per-context skip bit and the parked
-  partial beat catch survivors 1 and 93 of pass 10. Two survive, and no port, register or MBIST result
+- **Mutant survivors** (sign-off's draw in release 1.1): 28 of 30 caught, 20 of 20 in control. The
+  bench's directed cases for the per-context skip bit and the parked partial beat catch survivors 1 and 93
+  of pass 10. Two survive, and no port, register or MBIST result
   can see either:
   - The SRAM pattern check's reset value (`rtl/hjp_sram_port.sv`, request queue macro 0). Inverted, it
     can set macro 0's sticky fail bit in the first cycle after a core reset. Only the MBIST sequencer
@@ -132,8 +144,8 @@ No row of sign-off's checks is open in pass 10. The project's own targets that a
     the mutant applied by hand every bench run and MBIST runs with a fault injected in each macro type
     passed; one MBIST run made 77,865 extra reads.
 - **Coverage gap**: the refetch phase's default arm (unreachable: six of eight codes used). The reset
-  synchronizer's `test_mode` bypass is now covered by the bench's `resets` run (branch coverage 99.79%,
-  lines 99.79%, same run as the mutants).
+  synchronizer's `test_mode` bypass is covered by the bench's `resets` run (branch coverage 99.79%, lines
+  99.79%, release 1.1).
 - **Duplicated code**: the four SRAM wrappers share their 14-line hook-up to `hjp_sram_port`, since each
   keeps its module name and ports, and the four macro models are near copies, one per macro type. The
   ECO and hold stages share their steps in `flow/eco_procs.tcl` and `flow/eco_route.sh`.
@@ -189,7 +201,7 @@ each one back in a consumer. `make signoff` runs both. None is committed.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/hjp_pkg.sv` holds `LANES` and the sizes |
 | `models/` | Behavioural models of the four SRAM macros |
-| `tb/` | The self-checking top-level testbench (`hjp_tb`) and its open items (`tb/pending`) |
+| `tb/` | The self-checking top-level testbench (`hjp_tb`) |
 | `model/` | Python reference model, Murphi models of the protocol and the response pipeline |
 | `tests/` | Case files written by the reference model, the reset X-propagation bench, the gate-level MBIST bench |
 | `constraints/` | One SDC per mode (func, shift, capture, mbist), the shared budgets, and the flow's constraints for repair (func with the test inputs free) |
