@@ -114,10 +114,10 @@ set_max_delay 943 -ignore_clock_latency -from [get_cells {bridge.held_we_reg bri
 # Held word, no hold requirement
 set_false_path -hold -from [get_cells {bridge.held_we_reg bridge.held_addr*_reg bridge.held_wdata*_reg}] -to [get_clocks clk]
 
-# Register bridge, clk to reg_clk: answer and core-open levels enter two-stage synchronizers
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {bridge.answer_sync.meta_reg/D bridge.core_open_sync.meta_reg/D}]
-# Synchronizer inputs, no hold requirement
-set_false_path -hold -from [get_clocks clk] -to [get_pins {bridge.answer_sync.meta_reg/D bridge.core_open_sync.meta_reg/D}]
+# Register bridge, clk to reg_clk: the answer level enters a two-stage synchronizer
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_pins bridge.answer_sync.meta_reg/D]
+# Synchronizer input, no hold requirement
+set_false_path -hold -from [get_clocks clk] -to [get_pins bridge.answer_sync.meta_reg/D]
 
 # Read data, held while the answer level is up, so reg_rdata takes it only after the synchronized answer
 set_max_delay 943 -ignore_clock_latency -from [get_cells {bridge.answer_data*_reg}] -to [get_clocks reg_clk]

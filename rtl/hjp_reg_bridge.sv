@@ -1,10 +1,15 @@
 // Four-phase bridge from the register port to the core. The register side captures the access and
 // raises a request level, which the core side synchronizes, performs once and answers with an
-// acknowledge level, and both levels return to zero after reg_req falls. Address, data and read
-// data sit in unreset registers that are stable while the levels cross, so only the levels are
+// acknowledge level. The register side takes the synchronized answer as the access's completion: it
+// raises reg_ack, which stays high until reg_req falls, and lowers the request, so the core never
+// performs that access again; both levels return to zero before a new access starts. Address, data and
+// read data sit in unreset registers that are stable while the levels cross, so only the levels are
 // synchronized. The core side copies the held access into its own registers as it starts the access,
-// so the crossing ends at those registers. An access that meets a core reset is held without reg_ack
-// and performed afterwards.
+// so the crossing ends at those registers. The core performs nothing while its ports are closed, so an
+// access that meets a core reset is held without reg_ack and performed after it. An answer that the
+// register side sees before the core reset clears it acknowledges the access; one that the reset clears
+// first leaves the request up, and the access is performed again after the reset, whose register values
+// it then sees, with one reg_ack.
 module hjp_reg_bridge (
   input  logic         reg_clk,
   input  logic         reg_reset,
@@ -31,7 +36,7 @@ module hjp_reg_bridge (
   logic         request;
   logic         acknowledged;
   logic         answer_seen;
-  logic         core_open_seen;
+  logic         complete;
   logic         start;
   logic         held_we;
   logic [15:0]  held_addr;
@@ -56,12 +61,6 @@ module hjp_reg_bridge (
     .q(answer_seen)
   );
 
-  hjp_sync core_open_sync (
-    .clk(reg_clk),
-    .d(core_open),
-    .q(core_open_seen)
-  );
-
   // A new access waits until the previous answer has cleared
   assign start = reg_req & ~request & ~acknowledged & ~answer_seen & reg_port_open;
 
@@ -73,30 +72,34 @@ module hjp_reg_bridge (
     end
   end
 
-  // A core reset withdraws reg_ack, and the core performs the access again after the reset
+  // The answer to the request completes the access
+  assign complete = request & answer_seen;
+
   always_ff @(posedge reg_clk) begin
     if (reg_reset) begin
       request <= 1'b0;
       acknowledged <= 1'b0;
-    end else if (start) begin
-      request <= 1'b1;
-    end else if (acknowledged & ~reg_req) begin
-      request <= 1'b0;
-      acknowledged <= 1'b0;
-    end else if (acknowledged & ~core_open_seen) begin
-      acknowledged <= 1'b0;
-    end else if (request & answer_seen & core_open_seen) begin
-      acknowledged <= 1'b1;
+    end else begin
+      if (start) begin
+        request <= 1'b1;
+      end else if (complete) begin
+        request <= 1'b0;
+      end
+      if (complete) begin
+        acknowledged <= 1'b1;
+      end else if (~reg_req) begin
+        acknowledged <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge reg_clk) begin
-    if (request & answer_seen & core_open_seen & ~acknowledged) begin
+    if (complete) begin
       reg_rdata <= answer_data;
     end
   end
 
-  assign reg_ack = acknowledged & reg_port_open & core_open_seen;
+  assign reg_ack = acknowledged & reg_port_open;
 
   // Core side
   assign perform = request_seen & ~answer & ~busy & core_open;

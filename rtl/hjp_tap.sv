@@ -1,7 +1,9 @@
 // IEEE 1149.1 TAP with IDCODE, BYPASS, MBIST_CTRL and MBIST_STATUS. The MBIST start bit is written
 // at Update-DR and synchronized into the core by the sequencer. Busy, done and refused come back
 // through synchronizers in tck, and the result of a finished run is copied so that it stays readable
-// after the core reset that the run requires.
+// after the core reset that the run requires. Each event that the TAP acts on is the edge of one
+// synchronized level: the copy is taken on the rise of done and cleared on the rise of busy, which a
+// whole run separates, so the two crossings' delays never decide the result.
 module hjp_tap
   import hjp_pkg::*;
 (
@@ -52,6 +54,7 @@ module hjp_tap
   logic                 done_seen;
   logic                 refused_seen;
   logic                 done_before;
+  logic                 busy_before;
   logic                 result_done;
   logic [MACROS-1:0]    result_fail;
 
@@ -124,26 +127,34 @@ module hjp_tap
     .q(refused_seen)
   );
 
-  // The fail vector is stable while done is set and is taken on the synchronized rise of done. A
-  // done that is already set when trst_n asserts is not taken again.
+  // The fail vector is stable while done is set and is taken on the synchronized rise of done. The
+  // copy is cleared on the synchronized rise of busy, the start of the next run. A done or busy that is
+  // already set when trst_n asserts is not taken again.
   always_ff @(posedge tck or negedge trst_n) begin
     if (~trst_n) begin
       done_before <= 1'b1;
+      busy_before <= 1'b1;
       result_done <= 1'b0;
       result_fail <= '0;
     end else begin
       done_before <= done_seen;
-      if (busy_seen) begin
-        result_done <= 1'b0;
-        result_fail <= '0;
-      end else if (done_seen & ~done_before) begin
+      busy_before <= busy_seen;
+      if (done_seen & ~done_before) begin
         result_done <= 1'b1;
         result_fail <= mbist_fail;
+      end else if (busy_seen & ~busy_before) begin
+        result_done <= 1'b0;
+        result_fail <= '0;
       end
     end
   end
 
-  assign status = {result_fail, |result_fail, refused_seen, result_done, busy_seen};
+  // Busy, done and refused cross apart, so in the edge or two after a run ends or starts one crossing
+  // may show its change before another. The status masks the older level: a copied done hides busy,
+  // which fell in the same core edge that raised done, and busy hides refused, which fell in the same
+  // core edge that raised busy. A capture therefore never shows busy with done or with refused.
+  assign status = {result_fail, |result_fail, refused_seen & ~busy_seen, result_done,
+                   busy_seen & ~result_done};
 
   // Data registers
   always_ff @(posedge tck) begin

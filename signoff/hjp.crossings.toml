@@ -21,12 +21,6 @@ to = ["bridge.answer_sync.meta_reg"]
 reason = "four-phase answer level of the register bridge, taken into reg_clk by the two-flop bridge.answer_sync"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["core_reset.open_reg"]
-to = ["bridge.core_open_sync.meta_reg"]
-reason = "core port-open level of the core reset sequencer, taken into reg_clk by the two-flop bridge.core_open_sync, so that reg_ack is withheld while the core is closed by a reset"
-
-[[crossing]]
 scheme = "qualified"
 from = ["bridge.answer_data[*]_reg"]
 to = ["reg_rdata[*]_reg"]
@@ -50,7 +44,7 @@ reason = "MBIST busy, done and refused levels of the sequencer, each taken into 
 scheme = "qualified"
 from = ["mbist_result[*]_reg"]
 to = ["tap.result_fail[*]_reg"]
-reason = "fail vector of a finished run, loaded by the sequencer in the edge that sets done and held while done stays set; the TAP copies it only on the rise of done_seen, the output of the tap.done_sync synchronizer, and clears it on busy_seen from tap.busy_sync"
+reason = "fail vector of a finished run, loaded by the sequencer in the edge that sets done and held while done stays set; the TAP copies it only on the rise of done_seen, the output of the tap.done_sync synchronizer, and clears the copy on the rise of busy_seen from tap.busy_sync"
 
 # Core and register resets
 [[crossing]]
