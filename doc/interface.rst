@@ -54,11 +54,12 @@ falling before core edge N (that is, sampled low at N), the sequence is:
 Release is the mirror image. With ``rst_n`` sampled high at edge R, the logic leaves reset at edge R+2,
 the handshake outputs may rise after edge R+3, and the first transfer can complete at edge R+4. So the
 ports are closed for every edge from N+3 to R+3. A transfer that completes at an edge where a port is open is
-always taken, and a port never transfers while the logic behind it is in reset.
+always taken, and a port never transfers while the logic behind it is in reset. The response port has no
+handshake and samples lines again from edge R+3. Lines sampled in the stale window are counted as stale.
 
-A register access that the core performed just before a core reset may still see its ``reg_ack``
-within three ``reg_clk`` cycles of the core ports closing; no access is performed while the core is in
-reset.
+The core performs no register access while its ports are closed. An access that the core performed just
+before a core reset may still see its ``reg_ack`` within three ``reg_clk`` cycles of the core ports
+closing, and the reset then clears what it wrote.
 
 Minimum reset lengths:
 
@@ -70,8 +71,9 @@ Minimum reset lengths:
      - Reason
    * - ``rst_n``
      - 24 ``clk`` cycles (22.6 ns)
-     - two synchronizer stages, the port close and logic reset cycles, and three ``reg_clk`` edges so that
-       the register bridge sees the core closed
+     - two synchronizer stages, the port close and logic reset cycles, and the time in which the register
+       bridge acknowledges an access answered just before the reset and the core sees its request fall,
+       so that the core does not perform that access again
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles (16 ns)
      - two synchronizer stages, port close and logic reset
@@ -86,10 +88,14 @@ What a reset of one domain does alone:
    registers to their reset values (CTRL.enable clear, TABLE_BASE, TABLE_MASK and MULT as in the
    register table), clears every counter and STATUS.needs_reset. The NIC may still return lines for
    requests issued before the reset. For ``STALE_WINDOW`` = 4096 core cycles after release, the engine
-   issues no read request and counts every arriving line as stale. It accepts ingest beats during that
+   issues no read request and counts every arriving line as stale. The window counts from edge R+2, so
+   the first read request can be sampled at edge R+4100. The engine accepts ingest beats during the
    window and queues their requests. The NIC must return every line within 4096 core cycles (3.86 us)
    of its request. A register access that arrives during a core reset is held (no ``reg_ack``) and is
-   performed once the core reset ends. The TAP and its MBIST result are unaffected.
+   performed once the core reset ends. If the core performed an access but the reset cleared its answer
+   before the register side saw it, the access is performed again after the reset and acknowledged
+   once, so the initiator sees the same result as for an access held over the reset. The TAP and its
+   MBIST result are unaffected.
 
 ``reg_rst_n``
    Resets the register side of the bridge. An access in progress is abandoned and gets no
@@ -274,9 +280,11 @@ beat, which carries ``m_axis_tlast``. The last beat carries the batch's remainin
 with ``m_axis_tkeep`` all zero when no pair is pending. Every pair of the next batch follows it.
 
 The engine keeps two batches open: after a ``tlast`` beat it takes the next batch's tuples at once,
-while the earlier batch drains. Pairs of the next batch are held in staging until the earlier batch's
-last beat has left. Lines of the next batch that cannot be staged are dropped for refetch, unless their
-probe holds a long-chain reservation, in which case they park. While staging holds pairs of the next
+while the earlier batch drains. The next batch becomes the batch at the output once the earlier batch has
+no probe, parked line or pending pair left, even while its last beat still waits for ``m_axis_tready``.
+Pairs of the next batch are held in staging until the earlier batch's last beat has left. Lines of the
+next batch that cannot be staged are dropped for refetch, unless their probe holds a long-chain
+reservation, in which case they park. While staging holds pairs of the next
 batch, the earlier batch's pairs and its last beat bypass staging: they go straight to the output when
 it is ready, or the line parks.
 
@@ -293,7 +301,7 @@ the edge at which the engine sampled the response (``hop_cycles`` = 4). The spec
 Request arbitration
 ^^^^^^^^^^^^^^^^^^^
 
-Requests leave in this priority: chain hops, refetches, then the lanes' new probes in round robin.
+Requests leave in this priority: chain hops, refetches, then the lane's new probes.
 ``req_valid`` and ``req_data`` hold until ``req_ready`` is sampled high.
 
 Registers
@@ -301,9 +309,11 @@ Registers
 
 The register port uses a four-phase handshake on ``reg_clk``. The initiator raises ``reg_req`` with
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` rises. ``reg_rdata``
-is valid while ``reg_ack`` is high. The initiator then lowers ``reg_req``, and ``reg_ack`` falls before a
-new request may start. Addresses are byte addresses of 32-bit registers. Unmapped addresses read zero and
-ignore writes.
+is valid while ``reg_ack`` is high. Once ``reg_ack`` has risen, it stays high until ``reg_req`` falls,
+whatever happens in the core meanwhile. The initiator then lowers ``reg_req``, and ``reg_ack`` falls
+before a new request may start. Addresses are byte addresses of 32-bit registers. Only the listed
+addresses are mapped. Every other address, unaligned ones included, reads zero and ignores writes. Bits
+outside a register's listed fields read zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +361,7 @@ ignore writes.
    * - 0x001C
      - PARAMS
      - RO
-     - LANES
+     - 1
      - [3:0] number of hash lanes
    * - 0x0040 + 8i
      - counter i, low word
@@ -392,7 +402,11 @@ which it is seen at a port:
 
 A refetch's booking counts in LONG_CHAINS two edges after the booking. When a line takes a reservation
 in the cycle of a booking, one of the two is counted an edge later. Software may preset or clear a
-counter; a write loses the events that would have reached that counter at the same edge.
+counter, and a write loses the events that would have reached that counter at the same edge.
+
+The sticky STATUS bits follow the same scheme. STATUS.protocol_error is set from edge N+1 after an ingest
+beat with an illegal keep pattern is taken at edge N, and STATUS.stale_seen from edge N+3 after a stale
+line is sampled at edge N. An event wins over a W1C clear performed at the same edge.
 
 .. list-table::
    :header-rows: 1
@@ -431,7 +445,9 @@ counter; a write loses the events that would have reached that counter at the sa
 STATUS.idle is set when no tuple is in the engine, no probe is outstanding, every queue and buffer is
 empty, and no partial beat or batch's last beat is pending. A tuple or a batch end counts as in the
 engine from the core edge at which its ingest beat is taken, so a STATUS read performed after that edge
-shows idle clear. STATUS.idle says nothing of the NIC's lines in flight after a reset.
+shows idle clear. A line, stale or not, clears STATUS.idle for the two cycles after it is sampled, so an
+MBIST start made while old lines still arrive after a core reset may be refused. Apart from that,
+STATUS.idle says nothing of the NIC's lines in flight after a reset.
 
 Register accesses during traffic
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -460,11 +476,12 @@ EXTEST and SAMPLE/PRELOAD are not implemented and every code other than those be
      - 32 bits, 0x04A50001: version 0, part number 0x4A50, manufacturer field 0. The value is a constant in ``hjp_tap``, so a chip that needs its own JEDEC code changes it there
    * - MBIST_CTRL
      - 0b0010
-     - 1 bit: [0] start, loaded at Update-DR
+     - 1 bit: [0] start, captured at Capture-DR and loaded at Update-DR
    * - MBIST_STATUS
      - 0b0011
      - 14 bits, captured at Capture-DR: [0] busy, [1] done, [2] refused, [3] any fail,
-       [13:4] fail of macro 0 to 9
+       [13:4] fail of macro 0 to 9. Busy reads 0 while done is set, and refused reads 0 while busy
+       is set
    * - BYPASS
      - 0b1111 and every other code
      - 1 bit
@@ -483,12 +500,22 @@ down(r1, w0); up(r0), with all-zero and all-one words. That is 10 accesses per w
 cycles of the start. Each macro's fail bit is sticky for the run. Macro numbers: 0, 1 request queues;
 2, 3 context banks; 4, 5 parking; 6 to 9 staging.
 
-Any run, finished or aborted, sets STATUS.needs_reset, which holds ingest and requests until a core
-reset. Lines that arrive during a run are stale. A core reset after the run returns the engine to
-service. A core reset during a run ends the run, and the engine is in service after it. The TAP copies done and the fail bits when it sees done rise, which takes three ``tck`` cycles
-after done, and the copy stays readable through MBIST_STATUS until ``trst_n`` or the next run. So
-``tck`` must run for three cycles after done before the core reset. MBIST_STATUS.refused shows the
-core's bit as it is: it is cleared by a core reset or the next accepted start, not by ``trst_n``.
+Every run sets STATUS.needs_reset when it ends or aborts, not before, and the bit then holds ingest and
+requests until a core reset. During a run, ingest and requests are held whatever CTRL.enable holds, and
+STATUS.idle stays set apart from the two cycles after each arriving line. Lines that arrive
+during a run are stale. A core reset after the run returns the engine to service. A core reset during a
+run ends the run, and the engine is in service after it. An aborted run sets neither done nor a fail
+bit.
+
+The TAP copies done and the fail bits on the synchronized rise of done, at the third ``tck`` edge after
+done rises, so ``tck`` must run for three cycles after done before the core reset. The copy stays
+readable through MBIST_STATUS until ``trst_n``, or until the TAP sees busy rise at the start of the next
+run. A busy rise and the done rise of the same run are a whole run apart, so the delays of the two
+crossings cannot reorder them and lose a result. Busy,
+done and refused cross apart, so MBIST_STATUS reads busy as 0 while the copy shows done, and refused as
+0 while busy is set. A capture therefore never shows busy with done, or refused with busy. Apart from
+that, MBIST_STATUS.refused shows the core's bit as it is. It is cleared by a core reset or the next
+accepted start, not by ``trst_n``.
 
 Where requests meet
 -------------------
@@ -498,11 +525,11 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - A hop, a refetch and both lanes' requests in one cycle
-     - the hop leaves first, then the refetch, then the lanes in round robin
+   * - A hop, a refetch and a new probe's request in one cycle
+     - the hop leaves first, then the refetch, then the new probe
    * - A response and an allocation on one context bank
-     - the response's context read wins; with two lanes the lane waits a cycle, with one lane it writes
-       the other bank
+     - the response's context read wins, and the lane writes the other bank, or waits a cycle when that
+       bank has no free context
    * - A response and a refetch's context read on one bank
      - the response wins; the refetch waits
    * - Two lines at line 15 for the last free long-chain reservation

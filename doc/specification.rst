@@ -20,9 +20,10 @@ Units
      - Function
      - Macros
    * - ``hjp_ingest``
-     - Splits each beat into one tuple per lane, checks the keep pattern, tags each tuple with its batch
+     - Checks the keep pattern, tags each tuple with its batch and hands a beat's tuples to the lane one per
+       cycle
      -
-   * - ``hjp_hash_lane`` (x ``LANES``)
+   * - ``hjp_hash_lane``
      - Hash and head line address, one tuple per cycle
      -
    * - ``hjp_alloc``
@@ -31,8 +32,8 @@ Units
    * - ``hjp_ctx_store``
      - Context banks and their port arbiter
      - 2 x fakeram_256x128
-   * - ``hjp_req_queue`` (x 2)
-     - Lane request FIFOs with a flop bypass
+   * - ``hjp_req_queue``
+     - Lane request FIFO over both macros, interleaved by entry parity, with a flop bypass
      - 2 x fakeram7_128x64
    * - ``hjp_req_arb``
      - Hop queue, refetch and lane arbitration, output skid
@@ -78,25 +79,29 @@ Normal operation
 Ingest and hash
 ^^^^^^^^^^^^^^^
 
-Each lane takes one tuple per cycle. The multiplier forms only the low 64 bits of key x MULT, with a radix-4
+The lane takes one tuple per cycle. The multiplier forms only the low 64 bits of key x MULT, with a radix-4
 Booth array (the recoding of MULT is registered when MULT is written), a carry-save tree over two stages and
 a 64-bit carry-propagate add. The top k bits of the product are the bucket, and TABLE_BASE is added to give
-the head line (interface specification, Hash and chain walk). A lane has about five stages, each planned at
-less than 70% of the period at the slow corner after synthesis. With two lanes the multipliers would be
-placed apart, because their arrays congest.
+the head line (interface specification, Hash and chain walk). The lane has about five stages, each planned
+at less than 70% of the period at the slow corner after synthesis.
 
 Two lanes were planned, and ``LANES`` in ``rtl/hjp_pkg.sv`` was set after trial synthesis to the setting
 nearest the planned 50,000 placed instances. That is one lane: 52,994 synthesized cells against 62,004
 with two (the run record "Lane count"). One lane still meets the target, because with one-line chains a
-new probe is needed in at most 0.8 of the cycles, but it halves the refill rate after a reset. With one
-lane the two 128x64 macros form a single queue interleaved by entry parity, the lane writes whichever
-context bank no response reads, and all ten macros are present in both settings.
+new probe is needed in at most 0.8 of the cycles, but it halves the refill rate after a reset. The lane
+takes tuple 0 of a beat and then tuple 1, the two 128x64 macros form a single request queue interleaved by
+entry parity, and the lane writes whichever context bank no response reads.
+
+``LANES`` = 2 is kept only so that the trial synthesis count can be repeated. It is not a supported build,
+because each of its lane queues would be one macro that alternates reads and writes when backed up, and
+tuple t would always go to lane t and so to bank t, which leaves beats with one tuple only bank 0's 256
+contexts.
 
 Contexts
 ^^^^^^^^
 
 A context holds one probe. Its 128-bit word (key, probe row ID, bucket) is written once, at allocation,
-into one of two 256x128 banks. Tag bit 8 selects the bank, and with two lanes lane l owns bank l.
+into one of two 256x128 banks. Tag bit 8 selects the bank.
 Everything that changes during the walk is kept in flops in ``hjp_alloc``: a free bit, a waiting bit, the
 refetch mark, the epoch bit and a 4-bit skip count, 8 bits per context and 4,096 flops in all. A dropped
 line must update its context in the cycle it arrives, and in that cycle the bank's single port is busy
@@ -110,15 +115,15 @@ the check is an AND of 64 flags and still follows the state exactly. The arrivin
 registered as one flop per bank, and both the bank port and the lane's allocation start from it.
 
 Each bank serves, in order of priority, the read for an arriving line, the allocation write and the
-refetch read. At most one line arrives per cycle. With one lane, the lane writes whichever bank is not
-being read. With two lanes, a lane waits while its bank is read. At the target rate with one-line chains
+refetch read. At most one line arrives per cycle. The lane writes whichever bank is not being read and
+has a free context. At the target rate with one-line chains
 each bank is read in about 0.4 of the cycles and written in about 0.4, which leaves a fifth of its cycles
 for refetch reads.
 
 Request issue
 ^^^^^^^^^^^^^
 
-Hop requests go first, then refetches, then the lanes in round robin. The arbiter's output register is
+Hop requests go first, then refetches, then the lane's new probes. The arbiter's output register is
 followed by a 2-entry skid. ``req_ready`` has a 515 ps external delay, which leaves 400 ps inside the
 block, too little to stop the arbiter's choice for the same edge.
 
@@ -247,11 +252,12 @@ batch end, and the earlier batch finishes about c loops after it. In the c - 1 l
 batch adds 0.8 x m x 640 x (c - 1) = 512 x m x (c - 1) pairs to staging. Ingest holds at 192 beats
 (768 pairs). The batch end is free when
 
-* m x (c - 1) <= 1.5, and
+* m x (c - 1) <= 1, which keeps those pairs at 512 or fewer, a third below the hold, and
 * the next batch holds at least 512 x c lines, so that its own ``tlast`` does not arrive before the earlier
   batch's last beat leaves (ingest stops after a second ``tlast``).
 
-One-line tails cost nothing for a batch of 512 lines or more, whatever the match rate. When the first
+At m x (c - 1) = 1.5 the pairs would reach the hold, which leaves no margin at the envelope. One-line
+tails cost nothing for a batch of 512 lines or more, whatever the match rate. When the first
 condition fails, ingest is held for about (c - 1) x 602 - 768 / (0.8 x m) cycles. The lines still in
 flight fill the last 64 beats of staging, and a next-batch line that then finds no room is dropped for
 refetch. It is not parked, because parking is one FIFO, and a next-batch line at its head would block the
@@ -270,10 +276,10 @@ index h costs its probe h + 1 more line reads. Each held cycle must be paid for 
      - any
      - 0
      - 512 lines
-   * - 4
+   * - 3
      - 0.5
      - 0
-     - 2,048 lines
+     - 1,536 lines
    * - 4
      - 1
      - about 850 cycles, and about 230 lines dropped for refetch
@@ -281,13 +287,13 @@ index h costs its probe h + 1 more line reads. Each held cycle must be paid for 
 
 In the last row about 230 next-batch lines are dropped, and their second reads cost about 265 cycles of
 the engine's capacity on top of the hold. The rate target is therefore stated for batches of at least
-512 x c lines when m x (c - 1) <= 1.5, and otherwise for batches of at least 13.6 lines per held cycle.
+512 x c lines when m x (c - 1) <= 1, and otherwise for batches of at least 13.6 lines per held cycle.
 
 Buffers and thresholds
 ----------------------
 
-Each FIFO is one macro deep, bypasses its macro while empty, and when backed up drains by alternating reads
-and writes on the single port.
+Each FIFO bypasses its macros while empty. When backed up, every FIFO but the lane request queue drains by
+alternating reads and writes on the single port.
 
 .. list-table::
    :header-rows: 1
@@ -296,9 +302,12 @@ and writes on the single port.
      - Size
      - Reason
    * - Lane request queue
-     - 128 words of 64 bits, per lane
-     - When every context is free, two lanes allocate two per cycle while the channel issues one. All 512
-       contexts are taken in 256 cycles, 256 requests have left and 256 wait, 128 in each queue.
+     - 256 words of 64 bits, over both 128x64 macros
+     - The lane pushes at most one request per cycle, and the channel takes one in every cycle that no hop
+       or refetch wants. The queue therefore fills only while hops, refetches or a low ``req_ready`` hold
+       the channel, or in the stale window after a core reset, where it takes the requests of half the
+       contexts before the lane waits. Entries alternate between the two macros by parity, so a backed-up
+       queue writes and reads in the same cycle and the lane keeps its rate.
    * - Hop queue
      - 4 entries, flops
      - Keeps the hops of about 5 cycles of low ``req_ready`` at 0.8 lines per cycle before a line parks for
@@ -475,19 +484,24 @@ Crossings
      - ``hjp_reset_sync`` has two plain flop stages, then a register that closes the ports, then the logic
        reset a cycle later. Assertion and release are both synchronized. ``test_mode`` bypasses it.
    * - Register access, ``reg_clk`` to ``clk`` and back
-     - Four-phase request and acknowledge, each level through a two-stage ``hjp_sync``. Address and write
-       data are held in registers without reset from before the request rises until the acknowledge is seen.
-       Read data is held from before the acknowledge rises until the request falls.
-   * - Core port state into ``reg_clk``
-     - Two stages and a register. The bridge gives no ``reg_ack`` while the core is closed, and holds the
-       access until the core opens.
+     - Four-phase request and answer, each level through a two-stage ``hjp_sync``. The synchronized answer
+       completes the access. The register side then raises ``reg_ack`` and lowers the request at once, so
+       the core never performs that access again. The core performs nothing while its ports are closed, and
+       the bridge does not watch the core's port state. Address and write data are held in registers
+       without reset from before the request rises until the answer is seen. Read data is held from
+       before the answer rises until the request falls.
    * - MBIST start, ``tck`` to ``clk``
      - Two stages. A rising edge starts a run only after the synchronized start has been seen low since the
        last core reset.
    * - MBIST status, ``clk`` to ``tck``
-     - Busy, done and refused pass two stages each. The fail bits are not synchronized: they settle before
-       done rises and hold until the next run, and the TAP takes them on the synchronized rise of done, so
-       a capture that sees done also sees the final fail bits.
+     - Busy, done and refused pass two stages each. The fail bits are not synchronized. They settle before
+       done rises and hold while it is set, and the TAP copies them with done on the synchronized rise of
+       done, so a capture that sees done also sees the final fail bits. The copy is cleared on the
+       synchronized rise of busy, at the start of the next run, or by ``trst_n``. The rise of busy and the
+       rise of done of one run are a whole run apart, so the crossings' delays cannot reorder them and lose
+       the result. MBIST_STATUS reads busy as 0
+       while the copy shows done, and refused as 0 while busy is set, because each pair changes at one core
+       edge but crosses apart.
    * - ``trst_n``
      - Asynchronous reset of the TAP flops, as IEEE 1149.1 requires.
    * - Scan chain 0 into and out of ``reg_clk``
@@ -516,9 +530,12 @@ specification (Clocks and resets) gives the sequence edge by edge. A reset acts 
      - Derivation
    * - ``rst_n``
      - 24 ``clk`` cycles (22.6 ns)
-     - 2 synchronizer stages + port close + logic reset = 4 cycles. The bridge must then see the core closed,
-       which takes three ``reg_clk`` edges, up to 4 x 4 ns = 16 ns (17 cycles) when the first edge is missed.
-       4 + 17 = 21 cycles, and 24 leaves 3 cycles of margin.
+     - With the edges of the interface specification (Clocks and resets), the ports close at edge N+2 and
+       the logic resets at N+3. An access that the core answered before N+3 can still be acknowledged,
+       and its request lowered, within three ``reg_clk`` cycles of N+2 (12 ns, 13 cycles). The core must
+       see that request low, up to three edges later, before its ports open at R+3, or it would perform
+       the access again. That is by edge N+17, so ``rst_n`` must be low for at least 14 cycles, and 24
+       leaves 10 cycles of margin.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles (16 ns)
      - 2 synchronizer stages + port close + logic reset. The core side needs nothing, because the four-phase
@@ -536,7 +553,9 @@ specification (Clocks and resets) gives the sequence edge by edge. A reset acts 
    * - ``rst_n``
      - Discards every probe, queued request, parked line, staged pair and partial beat, sets the registers
        and counters to their reset values and clears STATUS.needs_reset. Opens the stale window. A register
-       access during the reset is held and performed after it. The TAP and its MBIST result are unaffected.
+       access during the reset is held and performed after it. An access that the core performed but whose
+       answer the reset cleared before the register side saw it is performed again after the reset and
+       acknowledged once. The TAP and its MBIST result are unaffected.
    * - ``reg_rst_n``
      - Resets the register side of the bridge. An access in progress gets no ``reg_ack``. The core is
        unaffected.
@@ -658,8 +677,8 @@ for 200 x 143 um (lower left corner, all macros upright):
    +--------------------------------------------------------------------------+
    | Q0 | request  | C0 | response    | C1 |   | S0 | packer,   | S2 |
    | Q1 | arbiter  |    | channel:    |    |   | S1 | staging   | S3 |
-   |    | lane 0   |    | port regs,  |    |   |    | logic     |    |
-   | lane 1, alloc,|    | compare,    |    |   |    |           |    |
+   |    | hash lane|    | port regs,  |    |   |    | logic     |    |
+   | alloc,        |    | compare,    |    |   |    |           |    |
    | refetch       +----+ hop         +----+   +----+           +----+ m_axis_*
    | ingest (s_axis_* west) | P0 | parking  | P1 |  m_axis output regs  |
    | regs, bridge, TAP, MBIST |    | channel  |    |                      |
