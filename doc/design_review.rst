@@ -61,8 +61,10 @@ testbench run or flow step that covers it. Testbench runs are selected with ``+t
      - A synchronous reset acts two edges after the pin falls. ``s_axis_tready`` and ``req_valid`` stay
        high meanwhile, and ``reg_ack`` can rise about 12 ns into a core reset.
      - serious
-     - Ports close before the logic resets, and the bridge gives no ``reg_ack`` while the core is closed.
-       The first fix gated the outputs combinationally and was replaced under S2.
+     - Ports close before the logic resets, and the core performs no register access while they are
+       closed. An access that the core answered just before the reset keeps its ``reg_ack``, which can
+       rise up to three ``reg_clk`` cycles after the ports close. The first fix gated the outputs
+       combinationally and was replaced under S2.
      - ``+test=resets``
    * - R7
      - Floorplan does not fit
