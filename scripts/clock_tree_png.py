@@ -7,7 +7,8 @@ depth from the clk pin, macros as grey outlines.
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+from layout_png import save_picture
 
 # Depth 0 (the pin's net) to the deepest, dark to light
 DEPTH_COLOURS = [0x000000, 0x7b1fa2, 0x303f9f, 0x0288d1, 0x00897b, 0x43a047, 0xc0ca33, 0xfb8c00, 0xe53935,
@@ -43,25 +44,11 @@ def main():
     if counts["die"] != 1 or counts["macro"] == 0 or counts["edge"] < 1000:
         sys.exit(f"incomplete line list: {counts}")
 
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    index = view.show_layout(layout, False)
-    view.active_cellview_index = index
-    view.add_missing_layers()
-    view.max_hier()
-    layer = view.begin_layers()
-    while not layer.at_end():
-        props = layer.current()
-        number = int(props.source.split("/")[0].split("@")[0]) if props.source[0].isdigit() else 0
-        colour = OUTLINE if number == 1 else DEPTH_COLOURS[number - 10]
-        props.fill_color = colour
-        props.frame_color = colour
-        props.dither_pattern = 0
-        view.set_layer_properties(layer, props)
-        layer.next()
-    view.zoom_fit()
-    view.save_image(sys.argv[2], 1000, 740)
+    def style(source):
+        number = int(source.split("/")[0].split("@")[0]) if source[0].isdigit() else 0
+        return (OUTLINE if number == 1 else DEPTH_COLOURS[number - 10]), 0
+
+    save_picture(layout, style, sys.argv[2])
     print(f"wrote {sys.argv[2]}: {counts['edge']} connections, {counts['macro']} macros")
 
 

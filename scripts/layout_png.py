@@ -6,6 +6,28 @@ import klayout.lay as lay
 
 COLOURS = {"die": 0x808080, "cell": 0x5b7fd6, "flop": 0x2e9e5b, "tap": 0xb0b0b0, "macro": 0xc0392b}
 
+def save_picture(layout, style, path):
+    """Writes a 1000 x 740 PNG of the layout; style(layer source) gives (colour, dither) or None."""
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    index = view.show_layout(layout, False)
+    view.active_cellview_index = index
+    view.add_missing_layers()
+    view.max_hier()
+    layer = view.begin_layers()
+    while not layer.at_end():
+        props = layer.current()
+        chosen = style(props.source)
+        if chosen:
+            props.fill_color, props.dither_pattern = chosen
+            props.frame_color = props.fill_color
+            view.set_layer_properties(layer, props)
+        layer.next()
+    view.zoom_fit()
+    view.save_image(path, 1000, 740)
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: layout_png.py BOXES.txt OUT.png")
@@ -29,26 +51,15 @@ def main():
     if counts["die"] != 1 or counts["macro"] == 0 or counts["cell"] == 0:
         sys.exit(f"incomplete box list: {counts}")
 
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    index = view.show_layout(layout, False)
-    view.active_cellview_index = index
-    view.add_missing_layers()
-    view.max_hier()
     names = {f"{number}/0": kind for number, kind in enumerate(COLOURS, 1)}
-    layer = view.begin_layers()
-    while not layer.at_end():
-        props = layer.current()
-        kind = next((name for key, name in names.items() if props.source.startswith(key)), None)
-        if kind:
-            props.fill_color = COLOURS[kind]
-            props.frame_color = COLOURS[kind]
-            props.dither_pattern = 0 if kind in ("macro", "cell", "flop") else 1
-            view.set_layer_properties(layer, props)
-        layer.next()
-    view.zoom_fit()
-    view.save_image(sys.argv[2], 1000, 740)
+
+    def style(source):
+        kind = next((name for key, name in names.items() if source.startswith(key)), None)
+        if kind is None:
+            return None
+        return COLOURS[kind], 0 if kind in ("macro", "cell", "flop") else 1
+
+    save_picture(layout, style, sys.argv[2])
     print(f"wrote {sys.argv[2]}: {counts['macro']} macros, {counts['cell'] + counts['flop']} cells")
 
 if __name__ == "__main__":
