@@ -460,6 +460,55 @@ module hjp_tb;
     return key;
   endfunction
 
+  // Workload traffic again from all contexts free, at another NIC round trip
+  task automatic workload_envelope(input int low, input int high, input string figure);
+    int batch_ends;
+    longint window_start;
+    longint window_middle;
+    longint window_end;
+    longint lines;
+    real rate;
+    real round_trip;
+
+    rtt_min = low;
+    rtt_max = high;
+    auto_tuples = 0;
+    first_request_edge = -1;
+    auto_source = 1'b1;
+
+    // The requests of 512 free contexts leave together and their returns spread out only over many
+    // loops, so the window opens 25,000 cycles after the first request.
+    while (first_request_edge < 0)
+      @(posedge clk);
+    window_start = first_request_edge + 25000;
+    window_end = window_start + 12000;
+    wait_until(window_end);
+    window_middle = (window_start + window_end) / 2;
+    auto_source = 1'b0;
+    end_batch_beat();
+
+    lines = log_count(window_start, window_end);
+    rate = real'(lines) / real'(window_end - window_start);
+    round_trip = u_nic.mean_round_trip(window_start, window_end);
+    batch_ends = 0;
+    foreach (batch_end_out_edge[b])
+      if (batch_end_in_edge[b] >= window_start && batch_end_out_edge[b] < window_end)
+        batch_ends++;
+    if (batch_ends == 0)
+      fail($sformatf("no batch end inside the window of %s", figure));
+    $display("%s: round trips %0d to %0d cycles, mean %0.1f cycles (%0.1f ns) over the window",
+             figure, low, high, round_trip, round_trip * period_ns);
+    $display("%s: %0d lines over core edges %0d to %0d after the first request at %0d, with %0d batch ends",
+             figure, lines, window_start, window_end, first_request_edge, batch_ends);
+    $display("%s: halves %0.3f and %0.3f lines per cycle", figure,
+             real'(log_count(window_start, window_middle)) / real'(window_middle - window_start),
+             real'(log_count(window_middle, window_end)) / real'(window_end - window_middle));
+    $display("FIGURE %s %0.4f", figure, rate);
+
+    wait_drained(20000);
+    check_end(1'b0);
+  endtask
+
   // Test: sustained workload
   task automatic test_workload();
     logic [63:0] mult;
@@ -469,7 +518,7 @@ module hjp_tb;
     longint lines;
     real rate;
 
-    watchdog_cycles = 120000;
+    watchdog_cycles = 200000;
     mult = 64'hC2B2_AE3D_27D4_EB4F;
     base = 51'h0_0123_4560_0000;
     build_workload_table(14, mult, base, 20);
@@ -497,10 +546,30 @@ module hjp_tb;
              lines, window_start, window_end, first_request_edge, batch_end_in_edge[0], batch_end_out_edge[0]);
     $display("workload: window from %0.1f ns to %0.1f ns; %0.2f lines per probe in the table walks",
              0.317 + window_start * period_ns, 0.317 + window_end * period_ns, real'(chain_lines_expected) / real'(tuples_taken));
-    $display("FIGURE lines_per_cycle %0.3f", rate);
+    $display("workload: round trips %0d to %0d cycles, mean %0.1f cycles over the window",
+             rtt_min, rtt_max, u_nic.mean_round_trip(window_start, window_end));
+    $display("FIGURE lines_per_cycle_557ns %0.3f", rate);
 
     wait_drained(20000);
     check_end(1'b0);
+
+    // End of the part that power analysis reads
+    $display("FIGURE power_end_ns %0.1f", $realtime);
+
+    // The envelope runs one-line chains, the case its round trip is derived for. Their batch ends cost
+    // nothing, whereas this table's chains of up to four lines hold ingest at each batch end.
+    set_enable(1'b0);
+    mult = 64'h9FB2_1C65_1E98_DF25;
+    base = 51'h0_0456_7890_0000;
+    build_workload_table(14, mult, base, 0);
+    configure(mult, 32'h0000_3FFF, base);
+    set_enable(1'b1);
+    auto_batch_tuples = 4096;
+
+    // Envelope: 625 cycles (590 ns), then 636 cycles (600 ns). The draws sit two cycles under those
+    // means because lines that fall due together leave one per cycle, which adds about two cycles.
+    workload_envelope(573, 673, "lines_per_cycle");
+    workload_envelope(584, 684, "lines_per_cycle_600ns");
   endtask
 
   // Test: response-to-hop latency without contention

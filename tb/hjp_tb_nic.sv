@@ -16,6 +16,7 @@ module hjp_tb_nic
     logic [12:0] tag;
     address_t address;
     bit spurious;
+    longint requested;
   } request_t;
 
   request_t due[longint][$];
@@ -23,6 +24,9 @@ module hjp_tb_nic
   request_t arriving[$];
   request_t held[$];
   longint request_log[$];
+
+  // Round trip of the line sampled at each edge
+  int round_trip_at[longint];
 
   bit busy[512];
   bit live[512];
@@ -175,6 +179,7 @@ module hjp_tb_nic
     entry.tag = word[63:51];
     entry.address = address;
     entry.spurious = 1'b0;
+    entry.requested = cycle;
     if (index == hold_index)
       held.push_back(entry);
     else
@@ -198,6 +203,7 @@ module hjp_tb_nic
     line_log.push_back(cycle + 1);
     if (entry.spurious)
       return;
+    round_trip_at[cycle + 1] = int'(cycle + 1 - entry.requested);
     outstanding--;
     busy[context_number] = 1'b0;
     if (armed && rst_n && cycle + 1 >= stale_until) begin
@@ -211,6 +217,20 @@ module hjp_tb_nic
       if (context_number == watch_context && watch_line_edge < 0)
         watch_line_edge = cycle + 1;
     end
+  endfunction
+
+  function automatic real mean_round_trip(longint from_edge, longint to_edge);
+    longint total;
+    longint lines;
+    total = 0;
+    lines = 0;
+    foreach (round_trip_at[sampled]) begin
+      if (sampled >= from_edge && sampled < to_edge) begin
+        total += longint'(round_trip_at[sampled]);
+        lines++;
+      end
+    end
+    return (lines > 0) ? real'(total) / real'(lines) : 0.0;
   endfunction
 
   // Held lines go back in order of context number, one per cycle
@@ -252,6 +272,7 @@ module hjp_tb_nic
         entry.tag = 13'(rand32());
         entry.address = '0;
         entry.spurious = 1'b1;
+        entry.requested = cycle;
         backlog.push_back(entry);
         spurious_lines--;
       end
