@@ -95,8 +95,8 @@ testbench run or flow step that covers it. Testbench runs are selected with ``+t
      - With the NIC model at 560 to 623 cycles the workload needed only 477 contexts. At 600 ns the loop is
        636 + 4 + 2 = 642 cycles, and 512 contexts give 0.797 lines per cycle.
      - serious
-     - The specification states the envelope (0.8 up to a mean round trip of 625 cycles). The workload's
-       round trip is 540 to 640 cycles.
+     - The specification states the envelope (0.8 up to a mean round trip of 625 cycles). The workload
+       run measures the rate at a mean round trip of 625 cycles, and at 636 cycles.
      - ``+test=workload``
    * - R11
      - A batch end drains the engine

@@ -205,7 +205,7 @@ cycle, which is the response channel's limit:
      - 530
      - 0.94
      - 64.1
-   * - 557 ns (workload)
+   * - 557 ns
      - 590
      - 0.85
      - 57.7
@@ -225,13 +225,18 @@ cycle, which is the response channel's limit:
 At 600 ns the rate is 0.79 to 0.80 (0.797 with hops only), and the target's round trip of about 600 ns has
 no margin. The NIC's mean round trip must stay at or below 590 ns, which the integration notes state.
 
-The workload run's NIC model returns each line 540 to 640 cycles after its request (mean 590 cycles,
-557 ns), out of order, at most one line per cycle. The testbench prints ``FIGURE lines_per_cycle``, lines
-received over a steady window of the workload run, and ``FIGURE hop_cycles`` from the latency run, which
-has no contention. Only those runs print them. The workload's measured window contains at least one batch
-end. Around a batch end, next-batch lines that find staging full of held pairs are dropped and read again
-(interface specification, Batches), and those second reads are counted too, so the run also reports its
-drops.
+The workload run has three parts, and its NIC model returns lines out of order, at most one per cycle.
+The first part returns each line 540 to 640 cycles after its request (a mean of about 593 cycles with the
+one-line-per-cycle limit, 559 ns), on a table with chains of up to four lines, and its window contains a
+batch end. It prints ``FIGURE lines_per_cycle_557ns`` and gives the activity for power, which ends at
+``FIGURE power_end_ns``. Around a batch end, next-batch lines that find staging full of held pairs are
+dropped and read again (interface specification, Batches), and those second reads are counted too, so the
+run also reports its drops. The second and third parts start from all contexts free on a table of one-line
+chains with batches of 4,096 tuples, and measure 12,000 cycles that begin 25,000 cycles after their first
+request, once the returning waves have spread out. The second part's round trip averages 625 cycles, the
+envelope, and it prints ``FIGURE lines_per_cycle``, which the target judges. The third part's averages 636
+cycles (600 ns) and prints ``FIGURE lines_per_cycle_600ns``. Each part prints the mean round trip that the
+model gave over its window. ``FIGURE hop_cycles`` comes from the latency run, which has no contention.
 
 Batch ends
 ^^^^^^^^^^
@@ -877,8 +882,8 @@ Targets
      - Measured by
    * - Throughput
      - at least 0.8 lines per cycle
-     - 0.85 at the workload's round trip
-     - workload run, ``FIGURE lines_per_cycle``
+     - 0.80 at a mean round trip of 625 cycles (590 ns), 0.79 at 636 cycles (600 ns)
+     - workload run, ``FIGURE lines_per_cycle`` (590 ns) and ``FIGURE lines_per_cycle_600ns``
    * - Response to hop request
      - at most 6 cycles
      - 4

@@ -139,6 +139,7 @@ machine that was running a layout and other compilations. The twelve runs took 2
 Open points
 -----------
 
-The sign-off's power settings have no window yet, so the power analysis still reads the whole run, envelope
-parts included. It needs ``to_ns = "power_end_ns"``. The specification's Throughput section still describes
-a workload run with a single round trip. Gate-level simulation and mutants were not run.
+The sign-off configuration ends the power activity at ``power_end_ns`` (``[power]`` in
+``signoff/hjp.toml``), so power is read from the first part alone, as before the change. The
+specification's Throughput section describes the three parts. Gate-level simulation and mutants were not
+run for this record. The envelope figure has under 0.005 of margin over 0.8.

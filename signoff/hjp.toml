@@ -59,3 +59,8 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by placement after synthesis; the RTL ties scan_out low and leaves scan_in unread, and the clock gates' test enables are taken to scan_en in the scan step"
+
+# Activity for power: the workload run's first part, which ends with its drain; the parts after it
+# measure the rate at the round-trip envelope
+[power]
+to_ns = "power_end_ns"
