@@ -37,7 +37,7 @@ OPENROAD ?= openroad -exit -no_init
 STAGE_ENV = BUILD_DIR=$(BUILD) TOP=$(TOP) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) SDC_FLOW=$(SDC_FLOW) \
   PLACE_DENSITY=$(PLACE_DENSITY) FAST_PLACE=$(FAST_PLACE) ECO_ROUNDS=$(ECO_ROUNDS) CLOCK_SIZING=$(CLOCK_SIZING)
 
-.PHONY: all synth floorplan scan pdn place cts grt route eco vt hold final gds gds-picture signoff bumps check-bumps count ci ci-flow check-floorplan clean-flow stitch scan-shift reset-x reset-x-synth picture FORCE clock-power clock-report clock-picture
+.PHONY: all synth floorplan scan pdn place cts grt route eco vt hold final gds gds-picture signoff bumps check-bumps count ci ci-flow check-floorplan clean-flow stitch scan-shift reset-x reset-x-synth picture FORCE clock-power clock-report clock-picture tap-status
 .DELETE_ON_ERROR:
 
 all: gds
@@ -223,6 +223,16 @@ reset-x:
 
 reset-x-synth: $(BUILD)/1_synth.v
 	RESET_X_BUILD=$(BUILD)/reset_x_synth scripts/reset_x_sim.sh $(BUILD)/1_synth.v
+
+# Unit test of the TAP's MBIST status crossing (Verilator)
+TAP_STATUS_BUILD := $(BUILD)/tap_status
+
+tap-status:
+	@mkdir -p $(TAP_STATUS_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps --sched-zero-delay -j 4 --top-module hjp_tap_status_tb \
+	  --Mdir $(TAP_STATUS_BUILD)/obj -o tap_status rtl/hjp_pkg.sv rtl/hjp_sync.sv rtl/hjp_tap.sv \
+	  tests/tap_status/hjp_tap_status_tb.sv > $(TAP_STATUS_BUILD)/build.log 2>&1 || (tail -20 $(TAP_STATUS_BUILD)/build.log; false)
+	$(TAP_STATUS_BUILD)/obj/tap_status | tee $(TAP_STATUS_BUILD)/run.log; test $${PIPESTATUS[0]} -eq 0
 
 # Layout picture of a database
 PICTURE_DB ?= $(BUILD)/4_place.odb

@@ -192,6 +192,30 @@ module hjp_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // Edge times for the bridge cases
+  realtime clk_rise_time;
+  realtime ack_rise_time;
+  realtime core_release_time;
+  int ack_rises;
+
+  initial begin
+    clk_rise_time = 0.0;
+    ack_rise_time = 0.0;
+    core_release_time = 0.0;
+    ack_rises = 0;
+  end
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  always @(posedge reg_ack) begin
+    ack_rises++;
+    ack_rise_time = $realtime;
+  end
+
+  always @(posedge rst_n)
+    core_release_time = $realtime;
+
   // Common steps
   task automatic cycles(input int count);
     repeat (count)
@@ -888,6 +912,122 @@ module hjp_tb;
     auto_source = 1'b1;
   endtask
 
+  // Waits for a reg_clk edge that falls in one of several equal parts of the core period after a clk
+  // edge. The periods differ by 0.228 ns modulo the core period, so a part of a quarter is reached within
+  // five reg_clk cycles.
+  task automatic wait_phase(input int part, input int parts);
+    realtime phase;
+    int found;
+    for (int i = 0; i < 20; i++) begin
+      @(posedge reg_clk);
+      phase = $realtime - clk_rise_time;
+      found = int'($floor(phase * parts / period_ns));
+      if (found == part)
+        return;
+    end
+    fail($sformatf("no reg_clk edge in part %0d of %0d of the core period", part, parts));
+  endtask
+
+  // A write held 30 reg_clk cycles with a core reset some core cycles after reg_req rose. An acknowledge
+  // before the reset's release means that the reset cleared the write, one after it that the write was
+  // held and performed after the reset.
+  task automatic held_write_meets_reset(input int offset, input int phase, inout int early, inout int late);
+    logic [31:0] seen;
+    logic [31:0] value;
+    logic [31:0] expected;
+    int rises;
+    int falls;
+    string label;
+    label = $sformatf("write held 30 cycles, core reset %0d core cycles after reg_req, phase %0d", offset, phase);
+    wait_phase(phase, 4);
+    fork
+      begin
+        u_reg.start(1'b1, REG_MASK, 32'h0000_00FF);
+        u_reg.hold(30, rises, falls, seen);
+        u_reg.finish();
+      end
+      begin
+        @(posedge reg_req);
+        cycles(offset);
+        pulse_core_reset();
+      end
+    join
+    if (rises != 1 || falls != 0) begin
+      fail($sformatf("%s: reg_ack rose %0d times and fell %0d times under reg_req", label, rises, falls));
+      return;
+    end
+    if (ack_rise_time < core_release_time) begin
+      expected = 32'h0;
+      early++;
+    end else begin
+      expected = 32'h0000_00FF;
+      late++;
+    end
+    u_reg.read(REG_MASK, value);
+    if (value != expected)
+      fail($sformatf("%s: TABLE_MASK %h, expected %h from reg_ack at %0.3f ns and the reset's release at %0.3f ns",
+                     label, value, expected, ack_rise_time, core_release_time));
+  endtask
+
+  // A write whose reg_req falls some reg_clk cycles after reg_ack, with a core reset some core cycles
+  // after reg_ack rose. With next set, the next write starts as soon as reg_ack is low and meets the reset.
+  task automatic acknowledged_write_meets_reset(input int offset, input int hold, input int phase, input bit next);
+    logic [31:0] seen;
+    logic [31:0] value;
+    int rises;
+    int falls;
+    int rises_before;
+    bit acked;
+    string label;
+    label = $sformatf("reg_req held %0d cycles after reg_ack, core reset %0d core cycles after reg_ack, phase %0d",
+                      hold, offset, phase);
+    if (next)
+      label = {label, ", next write"};
+    wait_phase(phase, 4);
+    fork
+      begin
+        u_reg.start(1'b1, REG_MASK, 32'h0000_00FF);
+        u_reg.wait_ack(2000, acked, seen);
+        if (!acked)
+          fail($sformatf("%s: no reg_ack", label));
+        u_reg.hold(hold, rises, falls, seen);
+        if (falls != 0)
+          fail($sformatf("%s: reg_ack fell %0d times under reg_req", label, falls));
+        u_reg.finish();
+        rises_before = ack_rises;
+        if (next) begin
+          u_reg.raise(1'b1, REG_BASE_LO, 32'h5A00_000D);
+          u_reg.wait_ack(2000, acked, seen);
+          if (!acked)
+            fail($sformatf("%s: no reg_ack for the next write", label));
+          else if (ack_rise_time < core_release_time)
+            fail($sformatf("%s: the next write was acknowledged before the core reset ended", label));
+          u_reg.finish();
+        end
+      end
+      begin
+        @(posedge reg_ack);
+        cycles(offset);
+        pulse_core_reset();
+      end
+    join
+
+    // reg_req stays low past the reset, where a repeated acknowledge would show
+    repeat (12)
+      @(posedge reg_clk);
+    if (ack_rises - rises_before != int'(next))
+      fail($sformatf("%s: %0d reg_ack rises after reg_req fell, %0d expected", label,
+                     ack_rises - rises_before, int'(next)));
+    u_reg.read(REG_MASK, value);
+    if (value != 32'h0)
+      fail($sformatf("%s: TABLE_MASK %h after the core reset, expected 0", label, value));
+    if (next) begin
+      u_reg.read(REG_BASE_LO, value);
+      if (value != 32'h5A00_000D)
+        fail($sformatf("%s: TABLE_BASE_LO %h, expected 5a00000d from the write held across the reset", label, value));
+    end
+  endtask
+
   // Test: resets alone and together, from a random start, and across bridge transfers
   task automatic test_resets();
     logic [63:0] mult;
@@ -1092,6 +1232,28 @@ module hjp_tb;
         fail($sformatf("a write with a core reset %0d cycles into it left %h", offset, value));
       if (!offset[0] && value != 32'h0)
         fail($sformatf("TABLE_MASK %h after a core reset", value));
+    end
+
+    // Core reset at each core cycle of a register access whose reg_req stays high long after reg_ack, or
+    // falls soon after it with or without a next write, at four phases of the clocks. The held write's
+    // reset comes 26 down to 0 core cycles after reg_req.
+    note("core reset under held and acknowledged register requests");
+    begin
+      int early;
+      int late;
+      early = 0;
+      late = 0;
+      for (int phase = 0; phase < 4; phase++) begin
+        for (int offset = 0; offset <= 26; offset++) begin
+          held_write_meets_reset(26 - offset, phase, early, late);
+          if (offset <= 6) begin
+            acknowledged_write_meets_reset(offset, 3, phase, 1'b0);
+            acknowledged_write_meets_reset(offset, 4, phase, 1'b0);
+            acknowledged_write_meets_reset(offset, 4, phase, 1'b1);
+          end
+        end
+      end
+      $display("resets: held write acknowledged before the core reset's release in %0d cases, after it in %0d", early, late);
     end
 
     // Register-port reset at every register cycle of a transfer

@@ -34,6 +34,7 @@ module hjp_tb_monitor
   logic previous_ack;
   logic previous_req;
   int reg_quiet;
+  int reg_acks;
 
   initial begin
     low_run = 0;
@@ -52,6 +53,7 @@ module hjp_tb_monitor
     previous_ack = 1'b0;
     previous_req = 1'b0;
     reg_quiet = 0;
+    reg_acks = 0;
   end
 
   // Core domain: closed for every edge from N+3 to R+3
@@ -126,9 +128,10 @@ module hjp_tb_monitor
       reg_armed = 1'b1;
     reg_closed = (reg_low_run >= 4) || (reg_rst_n && reg_high_run <= 4 && reg_last_low >= 4);
 
-    // An acknowledge may be withdrawn while a reset is or was recently active, and may rise for an
-    // access that the initiator abandoned when its own reset asserted, before the port closes
-    if (!reg_rst_n || !rst_n || core_closed)
+    // A register-port reset may withdraw an acknowledge, and it may rise for an access that the
+    // initiator abandoned when its own reset asserted, before the port closes. A core reset does
+    // neither.
+    if (!reg_rst_n)
       reg_quiet = 8;
     else if (reg_quiet > 0)
       reg_quiet--;
@@ -142,7 +145,13 @@ module hjp_tb_monitor
         fail("reg_ack rose without reg_req");
       if (!reg_ack && previous_ack && previous_req && reg_quiet == 0)
         fail("reg_ack fell while reg_req was still high");
+      if (reg_ack && !previous_ack && previous_req && reg_acks > 0 && reg_quiet == 0)
+        fail("a second reg_ack for one request");
     end
+    if (reg_req && !previous_req)
+      reg_acks = 0;
+    else if (reg_ack && !previous_ack)
+      reg_acks++;
     previous_ack = reg_ack;
     previous_req = reg_req;
   end

@@ -40,13 +40,18 @@ module hjp_tb_reg_master
     was_random = random_inputs;
   end
 
-  task automatic start(input bit write, input logic [15:0] address, input logic [31:0] data);
-    @(posedge reg_clk);
+  // Raises reg_req at the current edge
+  task automatic raise(input bit write, input logic [15:0] address, input logic [31:0] data);
     reg_req <= 1'b1;
     reg_we <= write;
     reg_addr <= address;
     reg_wdata <= data;
     start_cycle = cycle;
+  endtask
+
+  task automatic start(input bit write, input logic [15:0] address, input logic [31:0] data);
+    @(posedge reg_clk);
+    raise(write, address, data);
   endtask
 
   task automatic wait_ack(input int limit, output bit acked, output logic [31:0] data);
@@ -63,6 +68,26 @@ module hjp_tb_reg_master
         ack_cycle = cycle;
         break;
       end
+    end
+  endtask
+
+  // Keeps reg_req high for a number of reg_clk cycles and counts the rises and falls of reg_ack
+  task automatic hold(input int count, output int rises, output int falls, output logic [31:0] data);
+    logic previous;
+    previous = reg_ack;
+    rises = 0;
+    falls = 0;
+    data = reg_rdata;
+    repeat (count) begin
+      @(posedge reg_clk);
+      if (reg_ack && !previous) begin
+        rises++;
+        data = reg_rdata;
+        ack_cycle = cycle;
+      end
+      if (!reg_ack && previous)
+        falls++;
+      previous = reg_ack;
     end
   endtask
 
