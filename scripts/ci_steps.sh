@@ -32,6 +32,8 @@ make --no-print-directory model-ref > "$logs/model-ref.log" 2>&1
 record model-ref $?
 make --no-print-directory reset-x > "$logs/reset-x.log" 2>&1
 record reset-x $?
+make --no-print-directory tap-status > "$logs/tap-status.log" 2>&1
+record tap-status $?
 
 wait $flow_job
 record flow $?

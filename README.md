@@ -230,12 +230,13 @@ as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run signoff/hjp.toml --only lock,design,bench,mutants,coverage`, the reference model's self-test, the reset X simulation, the flow through global placement with its checks and the floorplan check, and `signoff run --early` on the placed database (about 15 minutes) |
+| `make ci` | The test command: `signoff run signoff/hjp.toml --only lock,design,bench,mutants,coverage`, the reference model's self-test, the reset X simulation, the TAP status unit test (`make tap-status`), the flow through global placement with its checks and the floorplan check, and `signoff run --early` on the placed database (about 15 minutes) |
 | `make` | RTL to GDS in `build/hjp/`: synthesis, floorplan, scan flops, power grid, placement, scan stitching, clock tree and repair, global route with the clock tree's early sinks moved behind buffers, and repair, detailed route, ECO rounds against extracted parasitics (only the nets they touch routed again), threshold-voltage swap, hold repair at the fast corner (every clock net held through each of these routes), fill, netlists, DEF and GDS; a stage reruns only when the contents of what it reads change |
 | `make signoff` | `make`, then the full `signoff run signoff/hjp.toml --record` on the build's netlist and layout (it writes `runs/signoff.csv`), with the own checks below and the hand-off views and their checks beside it; it fails if any of them fails |
 | `make views` | The hand-off views of the final database in `build/hjp/views/` (next section) |
 | `make check-views` | A consumer check of each view: LEF against GDS and DEF, Liberty arcs against flat timing at the ports, each SDC read alone, the chains traced in the netlist |
 | `make own-checks` | Clock insertion and skew over every `clk` sink at each corner, SLVT share, utilization by stage, scan chains traced against the chain file (`CHECK_DB`, default the final database) |
+| `make tap-status` | Unit test of the TAP's MBIST status crossing: done, busy and refused changing one `tck` edge apart, read through status scans (Verilator) |
 | `make scan-shift-final mbist-tap-final reset-x-final` | Gate-level scan shift through every chain, MBIST through the TAP, and the four-state reset simulation, on a database (`GLS_DB`, default the final one) |
 | `make check-bumps`, `make bumps` | Compare or copy the bump feed points that the power grid writes and the sign-off configuration reads |
 | `make count LANES=1` | Trial synthesis with the other lane count, in `build/hjp/lanes1/` |
