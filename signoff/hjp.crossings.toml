@@ -61,18 +61,18 @@ to = ["register_reset.sample_reg"]
 modes = ["func", "mbist"]
 reason = "reg_rst_n is sampled by the two-flop register_reset.sample and register_reset.sampled; the bridge's reg_clk flops are reset synchronously from register_reset.run behind them"
 
-# Reset bypass in scan capture
+# Reset bypass in scan capture and shift
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["capture"]
-reason = "with test_mode set, hjp_reset_sync drives the core reset straight from the pin so that the tester controls it; rst_n is then a tester input that changes only between capture pulses, and its delay is bounded to one core period"
+modes = ["capture", "shift"]
+reason = "with test_mode set, hjp_reset_sync drives the core reset straight from the pin so that the tester controls it; rst_n is then a tester input that changes only between capture pulses and is held inactive while the chains shift, and its delay is bounded to one core period. Shift leaves scan_en free, so the reset's paths into the flops' D pins are searched in shift too"
 
 [[crossing]]
 scheme = "other"
 from = ["reg_rst_n"]
-modes = ["capture"]
-reason = "with test_mode set, hjp_reset_sync drives the register-side reset of the bridge straight from the pin so that the tester controls it; reg_rst_n is then a tester input that changes only between capture pulses, and its delay is bounded to one core period"
+modes = ["capture", "shift"]
+reason = "with test_mode set, hjp_reset_sync drives the register-side reset of the bridge straight from the pin so that the tester controls it; reg_rst_n is then a tester input that changes only between capture pulses and is held inactive while the chains shift, and its delay is bounded to one core period. Shift leaves scan_en free, so the reset's paths into the flops' D pins are searched in shift too"
 
 # TAP reset
 [[crossing]]
