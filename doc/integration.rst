@@ -8,10 +8,9 @@ lines come back on the north edge, and match pairs leave for the DMA writer on t
 port, the TAP and the scan ports are on the south edge, and the core clock enters at the southwest corner.
 The interface specification defines what happens at the ports and registers.
 
-The figures in these notes are from the release 1.1 build: ``make signoff THREADS=14`` in a clean
-checkout with ``build/`` empty, resumed from the ECO stage after a change to that stage, and the full
-sign-off run with ``--record`` in it (run record "Closure passes", section "Release 1.1: the clean-checkout
-build"). Each table says which check gave its figures. Outline, budgets and grid are settings of the flow,
+The figures in these notes are from the release 1.2 build: ``make gds THREADS=14`` in a clean checkout
+with ``build/`` empty, then ``make signoff THREADS=14`` and the full sign-off run with ``--record`` in it
+(run record "Closure passes", section "Release 1.2: the clean-checkout build"). Each table says which check gave its figures. Outline, budgets and grid are settings of the flow,
 not results. Sign-off passes at level ``hjp``, and so does every own check of the project, the clock
 check's insertion delay and skew at both corners included.
 
@@ -70,15 +69,15 @@ specification limits to 350 ps, and the spread from the earliest to the latest s
 ================================================  ========  ========  ========  =====================
 Figure                                            SS        TT        FF        From
 ================================================  ========  ========  ========  =====================
-``clk`` mean arrival                              270.9 ps  220.6 ps  194.9 ps  sign-off clocks check
-``clk`` port registers off the mean, at most      23.3 ps   21.6 ps   22.4 ps   sign-off clocks check
-``clk`` earliest sink                             237.2 ps  not run   169.8 ps  own clock check
-``clk`` latest sink (insertion delay)             304.3 ps  not run   225.7 ps  own clock check
-``clk`` skew                                      67.0 ps   not run   55.9 ps   own clock check
-``reg_clk`` mean arrival                          140.2 ps  107.9 ps  91.2 ps   sign-off clocks check
-``reg_clk`` port registers off the mean, at most  3.7 ps    2.2 ps    2.2 ps    sign-off clocks check
-``tck`` mean arrival                              135.4 ps  103.9 ps  87.5 ps   sign-off clocks check
-``tck`` port registers off the mean, at most      12.9 ps   7.1 ps    4.3 ps    sign-off clocks check
+``clk`` mean arrival                              279.2 ps  226.4 ps  199.4 ps  sign-off clocks check
+``clk`` port registers off the mean, at most      26.8 ps   21.1 ps   23.1 ps   sign-off clocks check
+``clk`` earliest sink                             249.4 ps  not run   176.9 ps  own clock check
+``clk`` latest sink (insertion delay)             325.2 ps  not run   243.7 ps  own clock check
+``clk`` skew                                      75.8 ps   not run   66.8 ps   own clock check
+``reg_clk`` mean arrival                          141.2 ps  108.5 ps  91.7 ps   sign-off clocks check
+``reg_clk`` port registers off the mean, at most  3.9 ps    2.3 ps    1.7 ps    sign-off clocks check
+``tck`` mean arrival                              130.1 ps  100.1 ps  84.3 ps   sign-off clocks check
+``tck`` port registers off the mean, at most      11.9 ps   5.9 ps    4.7 ps    sign-off clocks check
 ================================================  ========  ========  ========  =====================
 
 The sign-off clocks check times func mode with extracted parasitics and allows port registers 47.15 ps off
@@ -162,16 +161,15 @@ Supply pins  48 per net, one on each of the four M9 straps under each pad
 Feed points  240 per net, five along each of those straps
 ===========  ============================================================
 
-Sign-off's power and ir checks give the release 1.1 build's figures on the activity of the workload run
-(``test=workload``, func mode, TT):
+Sign-off's power and ir checks give the release 1.2 build's figures on the activity of the workload run's
+first part (``test=workload`` up to ``power_end_ns``, func mode, TT):
 
 ==========================  ==============================================================  =====
-Figure                      Release 1.1                                                     Limit
+Figure                      Release 1.2                                                     Limit
 ==========================  ==============================================================  =====
-Workload power              91.93 mW                                                        none
-SRAM part of it (estimate)  53.88 mW                                                        none
-Clock network part of it    17.88 mW                                                        none
-Static drop, VDD            1.65% (11.6 mV)                                                 2.4%
+Workload power              94.81 mW (SRAM part an estimate, typical-only models)           none
+Clock network part of it    20.73 mW (``make clock-report``)                                none
+Static drop, VDD            1.79% (12.6 mV)                                                 2.4%
 Static drop, VSS            1.78% (12.5 mV)                                                 2.4%
 ==========================  ==============================================================  =====
 
@@ -207,8 +205,8 @@ the chip either chains it or selects it with a multiplexer. The TAP starts the M
 reads its result. The test description gives the chains, the modes, the TAP instructions and the MBIST
 sequence.
 
-In the release 1.1 build the 16 chains hold 625 flops (chains 0 to 2) or 624 (the rest), 9,987 in all,
-with 1,284 lockup latches; a load takes as many shift cycles as the longest chain has flops. The
+In the release 1.2 build the 16 chains hold 625 flops (chain 0) or 624 (the rest), 9,985 in all,
+with 1,352 lockup latches; a load takes as many shift cycles as the longest chain has flops. The
 gate-level shift simulation (``make scan-shift-final``) shifts them at 100 MHz for 657 cycles and passes. The MBIST of all ten SRAMs, started and polled through the TAP, takes 19,894
 core cycles on the routed netlist (``make mbist-tap-final``; the specification allows 50,000).
 
@@ -236,16 +234,18 @@ corner to cover the missing corners.
 Open items
 ----------
 
-In the full sign-off run of the release 1.1 build (run record "Closure passes", section "Release 1.1: the
-clean-checkout build") every check passes: setup (+10.4 ps at SS), hold (+5.1 ps at FF), slew,
+In the full sign-off run of the release 1.2 build (run record "Closure passes", section "Release 1.2: the
+clean-checkout build") every check passes: setup (+13.3 ps at SS), hold (+5.3 ps at FF), slew,
 capacitance and the port buffers at every corner and in every mode, routing, DRC and LVS. The project's
-own checks pass too, and the open-item list (``signoff/pending``) has no row. The views are those of the
-release 1.1 layout, and each passed its consumer check in the same build.
+own checks pass too. The open-item list (``signoff/pending``) has one row, the clock network's power. The
+views are those of the release 1.2 layout, and each passed its consumer check in the same build.
 
 ===========================  ==========================================================================================
-Item                         Release 1.1
+Item                         Release 1.2
 ===========================  ==========================================================================================
-Clock skew                   67.0 ps at SS by the own clock check (limit 80, 60 planned), 55.9 ps at FF; sign-off's clocks check passes
-Shift SDC view               every register timed in OpenSTA; the view's check reads no unconstrained endpoint
+Clock skew                   75.8 ps at SS by the own clock check (limit 80, 60 planned), 66.8 ps at FF; sign-off's clocks check passes
+Clock power                  20.73 mW of the workload's 94.81 mW, over the 12.2 mW that the clock power work aims at; no limit is set for the block
+Throughput at 600 ns         0.789 lines per cycle at a mean round trip of 600 ns, below 0.8; 0.8006 at 590 ns, the envelope
+Shift SDC view               every register timed in OpenSTA, ``scan_en`` into the SE pins included; the view's check reads no unconstrained endpoint
 SRAM figures                 every timing, power and drop figure that involves the SRAMs rests on their typical-only models
 ===========================  ==========================================================================================

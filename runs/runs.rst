@@ -416,3 +416,16 @@ pass 4, whose figures are from extracted parasitics of the routed layout.
      - 69,126
      - 
      - `closure.rst`, "Release 1.2 candidate build"
+   * - Release 1.2: ``make gds THREADS=14`` in a clean checkout with ``build/`` empty, then ``make signoff
+       THREADS=14`` in the same checkout advanced to the sign-off configuration's fix
+     - 4bad8a9 (to GDS), 1de6041 (sign-off)
+     - GDS; full sign-off run with ``--record``: SIGNOFF PASS, 28 checks; every own check passes (own clock
+       check 75.8 ps slow, 66.8 ps fast); a first sign-off run at 25ceba6 failed crossings in shift
+     - +13.3 (sign-off, SS)
+     - 0
+     - +5.3 (sign-off, FF)
+     - 0
+     - none (router, sign-off's drc)
+     - 69,346
+     - 9,923.3 (sign-off's count)
+     - `closure.rst`, "Release 1.2: the clean-checkout build"

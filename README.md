@@ -6,48 +6,37 @@ memory, reads the bucket's 64-byte lines through the NIC's RDMA engine with up t
 compares the key with the four slots of every line, follows the chain and streams (probe row ID, build
 row ID) pairs to the DMA writer. It is one flat ASAP7 block on a 943 ps core clock with ten SRAM macros.
 
-![Routed layout of the release 1.1 build, GDS](runs/layout_gds.png)
+![Routed layout of the release 1.2 build, GDS](runs/layout_gds.png)
 
-## Release 1.2: not made
+## Release 1.2
 
-Release 1.2 is to bring the clock network's workload power from release 1.1's 17.88 mW back to at most
-12.2 mW without giving back skew or margin. Its candidate, one uninterrupted `make signoff THREADS=14` of
-commit 2d194bf in a clean checkout, sized the clock tree's last buffers and early-sink buffers at global
-route: sign-off ends in **SIGNOFF PASS** (28 checks), the clock network draws 10.92 mW and the workload
-85.09 mW, setup is +6.7 ps at SS and hold +5.8 ps at FF, but the own clock check reads **80.6 ps of skew
-at SS, over the 80 ps limit**, and `make signoff` fails on it (`runs/closure.rst`, "Clock power" and
-"Release 1.2 candidate build"). The sizing now runs only with `CLOCK_SIZING=1`; the default flow keeps
-release 1.1's tree and was not rebuilt after the change. **Release 1.1 remains the released design**, and
-`signoff/pending` lists the clock power item.
+**Release 1.2 is signed off:** its sign-off run ends in SIGNOFF PASS and every own check passes. It mends
+three faults of release 1.1. The register bridge now keeps `reg_ack` high until `reg_req` falls once an
+access is acknowledged, and a core reset no longer withdraws it or has the access performed again. The TAP
+takes the MBIST result on the synchronized rise of done alone, so a done seen one `tck` edge before busy
+falls no longer loses it, and a status scan never shows busy with done or refused with busy. The shift
+constraints leave `scan_en` free, so its paths into the SE pins are timed with the port's 4 ns budget. The
+workload run now measures the rate at the envelope's round trip.
 
-## Release 1.1
-
-**Release 1.1 is signed off:** both sign-off runs below end in SIGNOFF PASS, and every own check passes.
-Release 1.1 is tag `release-1.1`, the commit that records it; from 0f45606 it differs only in records,
-documents and `signoff/pending`. Its build is `make signoff THREADS=14` in a fresh clone with `build/`
-empty (`runs/closure.rst`, "Release 1.1: the clean-checkout build"): commit a30a249 from synthesis to
-detailed route, then, after that build's ECO stage stopped on an OpenROAD error (GRT-0703), commit 0f45606
-(which changes only the ECO's repair call) from the ECO stage to GDS in the same checkout and `build/`.
-Make reruns a stage when the contents of its inputs change, so the stages that were kept are those that a
-clean build of 0f45606 makes; one uninterrupted build of the tag has not been run.
+The build is `make gds THREADS=14` in a fresh clone of commit 4bad8a9 with `build/` empty, then `make
+signoff THREADS=14` in the same checkout advanced to commit 1de6041, whose changes (bench, documents,
+sign-off configuration, CI steps) touch no file that a stage reads (`runs/closure.rst`, "Release 1.2: the
+clean-checkout build").
 
 - The full `signoff run signoff/hjp.toml --record --out build/signoff/hjp -j 8` of that `make signoff`:
-  **SIGNOFF PASS** at level `hjp`, 28 checks passed (`runs/excerpts/release_1.1_signoff.txt`). Every own
-  check of the same make passes: the clock check at both corners (insertion 304.3 ps and skew 67.0 ps at
-  SS, 225.7 and 55.9 ps at FF), SLVT share, utilization, chains, scan shift, MBIST through the TAP, the
-  four-state reset, the bumps, and each hand-off view's consumer check. `make signoff` exited with 0.
-- `signoff run signoff/hjp.toml --release --out build/signoff/release -j 6` on the same build, in the
-  checkout advanced to 9f7163a (the clock-skew row removed): **SIGNOFF PASS**, 29 checks passed, the 28
-  above and `record`, whose 17 figures equal those that the `--record` run wrote to `runs/signoff.csv`
-  (`runs/excerpts/release_1.1.txt`).
-- Closed since release 1.0: clock skew (81.4 ps in pass 10, now 67.0 ps, by moving the tree's early sinks
-  behind buffers at global route), the shift-mode SDC view (every register timed), the ECO's and hold
-  stage's clock wires (held, 0 of 1,620 clock nets changed by any route), mutant survivors 1 and 93.
-- Open: no row in `signoff/pending` (the bench has no open-item file). The skew is 7.0 ps over the 60 ps
-  that the specification plans (limit 80). The known weaknesses are listed below.
+  **SIGNOFF PASS** at level `hjp`, 28 checks passed (`runs/excerpts/release_1.2_signoff.txt`), and
+  `runs/signoff.csv` is its record. Every own check of the same make passes (clock check, SLVT share,
+  utilization, chains, scan shift, MBIST through the TAP, the four-state reset, the bumps, and each
+  hand-off view's consumer check), and `make signoff` exited with 0.
+- An earlier sign-off run of the same build, in the checkout at 25ceba6, failed `crossings` on 2,264
+  shift-mode reset crossings that free `scan_en` brings into the search; commit 1de6041 extends the reset
+  bypass entries to shift.
+- Not run: `signoff run --release` on this build.
+- Open: the clock power row of `signoff/pending` (below).
 
-The picture is the release 1.1 GDS (`scripts/gds_png.py`), every layer in KLayout's default colours, text
-hidden. Release 1.0 is described further down.
+Release 1.1 (tag `release-1.1`, commit 5d65c52) and release 1.0 (tag `release-1.0`, commit 666eb65) are
+described in `runs/closure.rst`. Release 1.1's two sign-off runs ended in SIGNOFF PASS; release 1.0 is not
+signed off.
 
 ## RTL freeze
 
@@ -70,55 +59,60 @@ and new register blocks matched on 50,154 random reads. The first timing-driven 
 
 ## Targets and results
 
-Each row names the run that gave its figure. "Release 1.1" is the build above: its full `signoff run
+Each row names the run that gave its figure. "Release 1.2" is the build above: its full `signoff run
 signoff/hjp.toml --record --out build/signoff/hjp -j 8` wrote `runs/signoff.csv`, and "own checks" are the
-project's scripts on the same layout, run by the same `make signoff`. "Pass 10" is the previous
-clean-checkout build (commit 187eed6), given for comparison.
+project's scripts on the same layout, run by the same `make signoff`. Release 1.1's figures are given for
+comparison.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Sustained probe rate (`bench_lines_per_cycle`) | at least 0.8 lines per cycle | 0.824 | release 1.1, sign-off bench `test=workload` |
-| Response pin to hop request pin (`bench_hop_cycles`) | at most 6 cycles | 4 | release 1.1, `test=latency` |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 20 of 20 (pass 10: 27 of 30, 19 of 20) | release 1.1, mutants check |
-| Line and branch coverage | 90% each | 99.79% of lines, 99.79% of branches (pass 10: 99.57% of branches) | release 1.1, coverage check |
-| Gate-level bench on the final netlist | passes | passes (24 runs) | release 1.1, gatesim check |
-| Placed setup slack, func, slow corner, ideal clocks | within 5% of 943 ps (-47 ps) | -13.5 ps, +5.6 ps after the tree's repair (as pass 10) | release 1.1, `place` and `5_1_cts` reports |
-| Setup and hold in every mode, SS, TT and FF, with OCV | no negative slack | met everywhere: setup +10.4 ps at SS (pass 10: +3.6), hold +5.1 ps at FF (+27.1 ps at SS, +13.1 ps at TT); shift setup +194.7 ps at SS | release 1.1 |
-| Slew, capacitance | Liberty's limits | no pin over at SS, TT or FF; every input port buffered | release 1.1 |
-| Insertion delay from the corner pin, every `clk` sink, each corner | at most 350 ps | 304.3 ps slow, 225.7 ps fast (pass 10: 303.0, 224.0) | own clock check, release 1.1 |
-| Clock skew over every `clk` sink, each corner | at most 80 ps (60 planned) | 67.0 ps slow, 55.9 ps fast (pass 10: 81.4, 64.6); 7.0 ps over the planned 60 ps at SS. The check takes the latest late arrival less the earliest early one | same |
-| Clock-pin slew, port registers near the mean arrival | sign-off's clocks check | every item passes: port registers at most 23.3 ps off the mean at SS (limit 47.15; pass 10: 36.6), clock-pin slew 34.9 ps at TT (limit 60) | release 1.1 |
-| Longest scan chain over the shortest | at most 2% | 0.16% (625 and 624 flops, 16 chains, 1,284 lockup latches) | own checks, release 1.1 |
-| Scan shift through every chain | passes | passes, 361,213 checks | `make scan-shift-final`, release 1.1 |
-| Four-state reset simulation | no control output unknown | passes on the RTL and on the routed netlist (124,414 samples) | `make reset-x` (CI), `make reset-x-final` (release 1.1) |
-| MBIST through the TAP on every macro | within 50,000 core cycles on the routed netlist | passes in 19,894 cycles | `make mbist-tap-final`, release 1.1 |
-| SLVT share of cells | at most 25% | 3.67% (2,358 of 64,330 cells; pass 10: 2.75%) | own checks, release 1.1 |
+| Sustained probe rate (`bench_lines_per_cycle`), at the envelope's mean round trip of 625 cycles (590 ns) | at least 0.8 lines per cycle | 0.8006 at a measured mean of 625.5 cycles (589.9 ns), window of 12,000 cycles from 25,000 after the first request. At 600 ns (635.6 cycles) the rate is 0.789, **below the target at that round trip**. At 559 ns (592.7 cycles) it is 0.824 | release 1.2, sign-off bench `test=workload` |
+| Response pin to hop request pin (`bench_hop_cycles`) | at most 6 cycles | 4 | release 1.2, `test=latency` |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 20 of 20 (release 1.1: the same) | release 1.2, mutants check |
+| Line and branch coverage | 90% each | 99.79% of lines, 99.79% of branches | release 1.2, coverage check |
+| Gate-level bench on the final netlist | passes | passes (24 runs) | release 1.2, gatesim check |
+| Placed setup slack, func, slow corner, ideal clocks | within 5% of 943 ps (-47 ps) | -33.4 ps, +5.3 ps after the tree's repair (release 1.1: -13.5, +5.6) | release 1.2, `place` and `5_1_cts` reports |
+| Setup and hold in every mode, SS, TT and FF, with OCV | no negative slack | met everywhere: setup +13.3 ps at SS (release 1.1: +10.4), hold +5.3 ps at FF (+25.0 ps at SS, +13.2 ps at TT); shift setup +355.3 ps at SS, `scan_en` into the SE pins +3.68 ns | release 1.2 |
+| Slew, capacitance | Liberty's limits | no pin over at SS, TT or FF; every input port buffered | release 1.2 |
+| Insertion delay from the corner pin, every `clk` sink, each corner | at most 350 ps | 325.2 ps slow, 243.7 ps fast (release 1.1: 304.3, 225.7) | own clock check, release 1.2 |
+| Clock skew over every `clk` sink, each corner | at most 80 ps (60 planned) | 75.8 ps slow, 66.8 ps fast (release 1.1: 67.0, 55.9); 15.8 ps over the planned 60 ps at SS. The check takes the latest late arrival less the earliest early one | same |
+| Clock-pin slew, port registers near the mean arrival | sign-off's clocks check | every item passes: port registers at most 26.8 ps off the mean at SS in func (limit 47.15), clock-pin slew 50.2 ps at TT (limit 60) | release 1.2 |
+| Longest scan chain over the shortest | at most 2% | 0.16% (625 and 624 flops, 16 chains, 1,352 lockup latches) | own checks, release 1.2 |
+| Scan shift through every chain | passes | passes, 363,327 checks | `make scan-shift-final`, release 1.2 |
+| Four-state reset simulation | no control output unknown | passes on the RTL and on the routed netlist (124,414 samples) | `make reset-x` (CI), `make reset-x-final` (release 1.2) |
+| MBIST through the TAP on every macro | within 50,000 core cycles on the routed netlist | passes in 19,894 cycles | `make mbist-tap-final`, release 1.2 |
+| SLVT share of cells | at most 25% | 3.84% (2,478 of 64,591 cells) | own checks, release 1.2 |
 | Starting utilization | 54% | 54.0% | floorplan |
 | Outline | about 1.4:1, long edges north and south; die at most 32,621 um2 | core 208.386 x 149.040 um, die 212.706 x 153.360 um (32,620.6 um2), fixed at RTL freeze | floorplan; goals check passes |
-| Placed instances | about 50,000 (estimate) | 69,085 before fill (1,980 HB hold buffers, 1,284 lockup latches); 62.61% utilization (pass 10: 68,472) | release 1.1 |
-| Global-route overflow | none | none | release 1.1 |
-| Routing and DRC | no marker | no router marker; routing, lvs and drc pass | release 1.1 |
-| Workload power | | 91.93 mW (pass 10: 86.29 mW); the clock network's part is 17.88 mW, against 12.21 mW in release 1.0's run, and the SRAMs' 53.88 mW rests on typical-only models | release 1.1 |
-| Static IR drop at workload power | at most 2.4% | VDD 1.65% (11.6 mV), VSS 1.78% (12.5 mV) (pass 10: 1.62%, 1.77%) | release 1.1 |
+| Placed instances | about 50,000 (estimate) | 69,346 before fill (2,131 HB hold buffers, 1,352 lockup latches); 62.83% utilization (release 1.1: 69,085) | release 1.2 |
+| Global-route overflow | none | none | release 1.2 |
+| Routing and DRC | no marker | no router marker; routing, lvs and drc pass | release 1.2 |
+| Workload power | | 94.81 mW (release 1.1: 91.93 mW); the clock network's part is 20.73 mW (17.88), and the SRAM figures rest on typical-only models | release 1.2; clock part from `make clock-report` |
+| Static IR drop at workload power | at most 2.4% | VDD 1.79% (12.6 mV), VSS 1.78% (12.5 mV) (release 1.1: 1.65%, 1.78%) | release 1.2 |
 
 ## Open items and known weaknesses
 
-No row is open in `signoff/pending`: sign-off's checks pass in release 1.1, and so does every own target.
-The weaknesses below stand; the figures are release 1.1's unless a bullet says otherwise.
+One row is open in `signoff/pending`, the clock power. Sign-off's checks pass in release 1.2, and so does
+every own target. The weaknesses below stand; the figures are release 1.2's unless a bullet says otherwise.
 
-- **Clock skew against the plan.** The own clock check reads 67.0 ps at SS and 55.9 ps at FF (limit 80
-  ps), 7.0 ps over the 60 ps that the specification plans at SS. The global route stage moves every load
-  whose earliest sink arrives more than 60 ps before the tree's latest behind a buffer, in two passes
-  (6,762 and then 2,213 loads, behind 485 buffers, in this build). The latest sinks are the refetch group
-  marks, as in pass 10. What is left was not broken down on this layout; on pass 10's extraction the
-  spread inside single level-5 subtrees was 50 to 61 ps, and each sink's early and late arrivals differ by
-  about 4.5% (the kit's Liberty pin-capacitance ranges) (`runs/closure.rst`, "Clock skew: gated registers
-  and the early sinks").
-- **Clock power.** The clock network draws 17.88 mW of the workload's 91.93 mW, against 12.21 mW in
-  release 1.0's run, whose tree stage is the same; the sequential, combinational and SRAM parts are within
-  0.1 mW of that run's. The early-sink buffers and their wires are the clock network's change since then.
-  No power limit is set for the block.
-- **Setup margin.** Setup is met by 10.4 ps at SS after two ECO rounds (the swap stage found no path under
+- **Clock power (open).** The clock network draws 20.73 mW of the workload's 94.81 mW (release 1.1: 17.88
+  of 91.93 mW), against the 12.2 mW that the clock power work aims at. The 742 early-sink buffers draw
+  11.07 mW of it: in this build both early-sink passes moved the same 7,120 loads, which stayed early behind
+  one buffer, so they sit behind two. A rule that sizes the last buffers and early-sink buffers
+  (`CLOCK_SIZING=1`, commit 2d194bf) drew 10.92 mW in its full build but read 80.6 ps of skew at SS, over
+  the 80 ps limit, so the default flow does not run it (`runs/closure.rst`, "Clock power", "Release 1.2
+  candidate build" and "Release 1.2: the clean-checkout build"). No power limit is set for the block.
+- **Clock skew against the plan.** The own clock check reads 75.8 ps at SS and 66.8 ps at FF (limit 80
+  ps), 15.8 ps over the 60 ps that the specification plans at SS. The global route stage moves every load
+  whose earliest sink arrives more than 60 ps before the tree's latest behind a buffer, in two passes. The
+  tree of this netlist spread 98.6 ps midway at SS before the passes and 65.8 ps after them. What is left
+  was not broken down on this layout (`runs/closure.rst`, "Clock skew: gated registers and the early
+  sinks").
+- **Throughput margin.** The rate at the envelope's round trip is 0.8006 in the sign-off bench (seed 1)
+  and 0.8018 to 0.8045 with seeds 2 to 5, under 0.005 over the target. At 600 ns it is 0.789, below 0.8
+  (`runs/throughput_envelope.rst`). The specification's batch-end condition, m x (c - 1) <= 1, leaves
+  1 < m x (c - 1) < 1.6 without a stated bound.
+- **Setup margin.** Setup is met by 13.3 ps at SS after two ECO rounds (the swap stage found no path under
   3.0 ps). Much of what the repair fights is the nets that cross the two context-store banks on M6, the
   only horizontal layer over them below M8. The specification keeps signal routing on M1 to M7.
 - **ECO repair moves.** The ECO rounds repair setup without buffer removal (commit 0f45606). In the
@@ -128,18 +122,18 @@ The weaknesses below stand; the figures are release 1.1's unless a bullet says o
   routes of a routed database come from its guides, which need not end there. The message names no net,
   so which move failed was not confirmed; with the option both rounds ran through.
 - **Spacing beside held clock wires.** The ECO and hold stages hold every clock net through their routes
-  (0 of 1,620 changed by each of the three routes of release 1.1). The router keeps a net's wide-spacing
+  (every one of the 1,875 clock nets kept the route stage's wires in release 1.2). The router keeps a net's wide-spacing
   rule only against shapes it may move, so new signal wires beside the clock nets with a non-default rule
   keep the kit's minimum spacing from them: 17 such pairs in a run on pass 10's route stage, 10 in pass
-  10's final layout. They were not counted on the release 1.1 layout, which passed sign-off's routing and
+  10's final layout. They were not counted on the release 1.1 and 1.2 layouts, which passed sign-off's routing and
   DRC checks. Their coupling is in the extraction.
 - **ECO estimates.** An ECO round's repair judges the nets that it routes again by placement estimates.
-  In release 1.1 round 1 repaired to +10.6 ps and routed to -2.0 ps; round 2 routed to +10.4 ps. In pass 8
+  In release 1.2 round 1 repaired to +10.4 ps and routed to -24.5 ps; round 2 routed to +13.3 ps. In pass 8
   the second round saw +10.8 ps and routed to -36.9 ps, and the swap stage closed setup after it.
 - **Lockup latches.** The rule picks 1,283 links (of 9,971) in pass 7, about 280 um2 of latches. It rests on the
   smallest link budget and a 99th-percentile margin, so a few links that it skips can still miss hold after
   routing; hold repair covers them.
-- **Mutant survivors** (sign-off's draw in release 1.1): 28 of 30 caught, 20 of 20 in control. The
+- **Mutant survivors** (sign-off's draw in releases 1.1 and 1.2): 28 of 30 caught, 20 of 20 in control. The
   bench's directed cases for the per-context skip bit and the parked partial beat catch survivors 1 and 93
   of pass 10. Two survive, and no port, register or MBIST result
   can see either:
@@ -155,30 +149,22 @@ The weaknesses below stand; the figures are release 1.1's unless a bullet says o
     the words that MBIST's broadcast writes then change are rewritten before they are next read. With
     the mutant applied by hand every bench run and MBIST runs with a fault injected in each macro type
     passed; one MBIST run made 77,865 extra reads.
+- **Register bridge over a core reset.** If the core performs an access but the reset clears its answer
+  before the register side sees it, the access is performed again after the reset and acknowledged once;
+  the reset has cleared the first write, so the initiator sees the result of an access held over the
+  reset. The bench's `resets` run covers writes at four phases of the core period and every core cycle of
+  the handshake; finer phases, reads held high across a reset, and a register-port reset during these cases
+  are not covered (`runs/bridge_tap_tests.rst`).
+- **TAP status unit test.** `make tap-status` models the crossings' skew as 100 ps around a `tck` edge,
+  with no metastability and without the sequencer.
 - **Coverage gap**: the refetch phase's default arm (unreachable: six of eight codes used). The reset
   synchronizer's `test_mode` bypass is covered by the bench's `resets` run (branch coverage 99.79%, lines
-  99.79%, release 1.1).
+  99.79%, release 1.2).
 - **Duplicated code**: the four SRAM wrappers share their 14-line hook-up to `hjp_sram_port`, since each
   keeps its module name and ports, and the four macro models are near copies, one per macro type. The
   ECO and hold stages share their steps in `flow/eco_procs.tcl` and `flow/eco_route.sh`.
 - **Unscanned flops**: the TAP (asynchronous reset) and the reset synchronizers' first stages, 78 flops,
   stay out of the chains, as the specification's test section says.
-
-## Release 1.0
-
-Release 1.0 is the build of commit 666eb65, and it is not signed off.
-
-- `make signoff THREADS=14` from a clean checkout with `build/` empty built pass 7 from synthesis to GDS
-  (one ECO round) and ran the full sign-off with `--record` beside the own checks and the views:
-  SIGNOFF FAIL, with the checks, figures and open rows above (`runs/closure.rst`, `runs/signoff.csv`,
-  `runs/excerpts/pass7_signoff.txt`).
-- `signoff run signoff/hjp.toml --release --out build/signoff/release -j 6` on the same build:
-  SIGNOFF FAIL, 23 checks passed (the 22 above and `record`, 17 of 17 items); slack
-  and electrical fail, since the release bars allow no open row, and lvs, drc, routing and clocks fail on
-  the same stale rows (`runs/excerpts/release_1.0.txt`).
-- Open rows at release: `hjp:slack`, `hjp:electrical`, `clock-skew`, `eco-route` and `views-sdc-shift`
-  (`signoff/pending`). The rows `hjp:lvs`, `hjp:drc`, `hjp:routing` and `hjp:clocks` were removed after the
-  run, since nothing failed under them.
 
 ## Hand-off views
 
