@@ -18,7 +18,8 @@ falls no longer loses it, and a status scan never shows busy with done or refuse
 constraints leave `scan_en` free, so its paths into the SE pins are timed with the port's 4 ns budget. The
 workload run now measures the rate at the envelope's round trip.
 
-The build is `make gds THREADS=14` in a fresh clone of commit 4bad8a9 with `build/` empty, then `make
+Release 1.2 is tag `release-1.2`, the commit that records it; from 1de6041 it differs only in records,
+documents and `signoff/pending`. The build is `make gds THREADS=14` in a fresh clone of commit 4bad8a9 with `build/` empty, then `make
 signoff THREADS=14` in the same checkout advanced to commit 1de6041, whose changes (bench, documents,
 sign-off configuration, CI steps) touch no file that a stage reads (`runs/closure.rst`, "Release 1.2: the
 clean-checkout build").
