@@ -162,7 +162,9 @@ every own target. The weaknesses below stand; the figures are release 1.2's unle
   synchronizer's `test_mode` bypass is covered by the bench's `resets` run (branch coverage 99.79%, lines
   99.79%, release 1.2).
 - **Duplicated code**: the four SRAM wrappers share their 14-line hook-up to `hjp_sram_port`, since each
-  keeps its module name and ports, and the four macro models are near copies, one per macro type. The
+  keeps its module name and ports, and the four macro models are near copies, one per macro type. The TAP
+  status unit test and the gate-level MBIST bench each carry their own TAP scan tasks (IR and DR scans),
+  the same 14 lines in two benches that are built apart. The
   ECO and hold stages share their steps in `flow/eco_procs.tcl` and `flow/eco_route.sh`.
 - **Unscanned flops**: the TAP (asynchronous reset) and the reset synchronizers' first stages, 78 flops,
   stay out of the chains, as the specification's test section says.
