@@ -114,7 +114,11 @@ Every port, in shift  all                        its own      4 ns         4 ns
 The design also assumes two things of the NIC. It must return every line within 4,096 core cycles (3.86 us)
 of the request, because after a core reset the engine counts every arriving line as stale for that long. Its
 mean round trip must stay at or below 590 ns for the engine to sustain four lines every five cycles
-(specification, Throughput). ``scan_en`` and ``test_mode`` must be low in functional use.
+(specification, Throughput), and at 590 ns only where batch ends are free: the last chain c of a batch
+and the next batch's pairs per line m keep m x (c - 1) <= 1, and each batch holds at least 512 x c lines.
+A batch end that holds ingest needs a mean round trip at or below 557 ns and at least 13.6 lines of batch
+per held cycle, and for 1 < m x (c - 1) < 1.6 no rate is stated (specification, Batch ends). ``scan_en``
+and ``test_mode`` must be low in functional use.
 
 Resets
 ------

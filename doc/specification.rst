@@ -223,7 +223,9 @@ cycle, which is the response channel's limit:
      - 46.1
 
 At 600 ns the rate is 0.79 to 0.80 (0.797 with hops only), and the target's round trip of about 600 ns has
-no margin. The NIC's mean round trip must stay at or below 590 ns, which the integration notes state.
+no margin. The NIC's mean round trip must stay at or below 590 ns, which the integration notes state. At
+the envelope only a free batch end keeps the rate; a batch end that holds ingest needs a shorter round trip
+and a long batch (Batch ends).
 
 The workload run has three parts, and its NIC model returns lines out of order, at most one per cycle.
 The first part returns each line 540 to 640 cycles after its request (a mean of about 593 cycles with the
@@ -261,38 +263,60 @@ batch adds 0.8 x m x 640 x (c - 1) = 512 x m x (c - 1) pairs to staging. Ingest 
 * the next batch holds at least 512 x c lines, so that its own ``tlast`` does not arrive before the earlier
   batch's last beat leaves (ingest stops after a second ``tlast``).
 
-At m x (c - 1) = 1.5 the pairs would reach the hold, which leaves no margin at the envelope. One-line
-tails cost nothing for a batch of 512 lines or more, whatever the match rate. When the first
-condition fails, ingest is held for about (c - 1) x 602 - 768 / (0.8 x m) cycles. The lines still in
-flight fill the last 64 beats of staging, and a next-batch line that then finds no room is dropped for
-refetch. It is not parked, because parking is one FIFO, and a next-batch line at its head would block the
-earlier batch's lines behind it until the boundary passed, which never happens. A dropped line at hop
-index h costs its probe h + 1 more line reads. Each held cycle must be paid for by about
-0.8 x 0.85 / (0.85 - 0.8) = 13.6 lines of batch at the workload's peak rate.
+At m x (c - 1) = 1.5 the pairs would reach the hold. When the first condition fails, ingest is held for
+about (c - 1) x 602 - 768 / (0.8 x m) cycles at the workload's round trip, which is positive once
+m x (c - 1) exceeds 960 / 602 = 1.6. The lines still in flight fill the last 64 beats of staging, and a next-batch
+line that then finds no room is dropped for refetch. It is not parked, because parking is one FIFO, and a
+next-batch line at its head would block the earlier batch's lines behind it until the boundary passed,
+which never happens. A dropped line at hop index h costs its probe h + 1 more line reads.
+
+A held cycle has to be paid for by the margin of the peak rate over 0.8, and that margin depends on the
+round trip:
+
+* At the workload's round trip (557 ns, loop 602 cycles, peak 0.85 lines per cycle) each held cycle must
+  be paid for by about 0.8 x 0.85 / (0.85 - 0.8) = 13.6 lines of batch.
+* At the envelope (590 ns, loop 637 cycles) the peak with free batch ends is 512 / 637 = 0.804, the
+  target itself to within 0.005. Each held cycle would need about 0.8 x 0.804 / 0.004 = 160 lines of
+  batch or more, and the last row of the table below over 100,000 lines. At the envelope only a free batch
+  end keeps 0.8; a batch end that holds ingest lowers the rate there. The first part's table of the
+  workload run (m x (c - 1) about 2.5) gives 0.769 at the envelope with batches of 20,480 tuples (run
+  record "Throughput at the round-trip envelope", Traffic).
 
 .. list-table::
    :header-rows: 1
 
    * - Last chain c
      - Next-batch pairs per line m
-     - Ingest held
-     - Shortest batch for 0.8
+     - Ingest held at 557 ns
+     - Shortest batch for 0.8 at 557 ns
+     - Shortest batch for 0.8 at the envelope (590 ns)
    * - 1
      - any
      - 0
+     - 512 lines
      - 512 lines
    * - 3
      - 0.5
      - 0
      - 1,536 lines
+     - 1,536 lines
    * - 4
      - 1
      - about 850 cycles, and about 230 lines dropped for refetch
      - about 15,100 lines (16,384 lines give 0.80)
+     - none: the target is not stated
 
-In the last row about 230 next-batch lines are dropped, and their second reads cost about 265 cycles of
-the engine's capacity on top of the hold. The rate target is therefore stated for batches of at least
-512 x c lines when m x (c - 1) <= 1, and otherwise for batches of at least 13.6 lines per held cycle.
+In the last row about 230 next-batch lines are dropped at 557 ns, and their second reads cost about 265
+cycles of the engine's capacity on top of the hold. The table's figures follow from the formulas above.
+
+The rate target is therefore stated as follows:
+
+* m x (c - 1) <= 1: for batches of at least 512 x c lines, at any mean round trip up to the envelope
+  (590 ns).
+* 1 < m x (c - 1) < 1.6: not stated at any round trip. The hold formula gives no held cycle, yet the
+  next batch's pairs come within a third of the hold or reach it, and no bound is derived.
+* m x (c - 1) >= 1.6: for batches of at least 13.6 lines per held cycle, and only at mean round trips up
+  to the workload's 557 ns. Between 557 ns and the envelope the target is not stated for such batch ends.
 
 Buffers and thresholds
 ----------------------
@@ -882,7 +906,7 @@ Targets
      - Measured by
    * - Throughput
      - at least 0.8 lines per cycle
-     - 0.80 at a mean round trip of 625 cycles (590 ns), 0.79 at 636 cycles (600 ns)
+     - 0.80 at a mean round trip of 625 cycles (590 ns) with free batch ends, 0.79 at 636 cycles (600 ns)
      - workload run, ``FIGURE lines_per_cycle`` (590 ns) and ``FIGURE lines_per_cycle_600ns``
    * - Response to hop request
      - at most 6 cycles

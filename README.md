@@ -67,7 +67,7 @@ comparison.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Sustained probe rate (`bench_lines_per_cycle`), at the envelope's mean round trip of 625 cycles (590 ns) | at least 0.8 lines per cycle | 0.8006 at a measured mean of 625.5 cycles (589.9 ns), window of 12,000 cycles from 25,000 after the first request. At 600 ns (635.6 cycles) the rate is 0.789, **below the target at that round trip**. At 559 ns (592.7 cycles) it is 0.824 | release 1.2, sign-off bench `test=workload` |
+| Sustained probe rate (`bench_lines_per_cycle`), at the envelope's mean round trip of 625 cycles (590 ns) | at least 0.8 lines per cycle | 0.8006 at a measured mean of 625.5 cycles (589.9 ns), window of 12,000 cycles from 25,000 after the first request, one-line chains in batches of 4,096 (free batch ends). At 600 ns (635.6 cycles) the rate is 0.789, **below the target at that round trip**. At 559 ns (592.7 cycles) it is 0.824 | release 1.2, sign-off bench `test=workload` |
 | Response pin to hop request pin (`bench_hop_cycles`) | at most 6 cycles | 4 | release 1.2, `test=latency` |
 | Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 20 of 20 (release 1.1: the same) | release 1.2, mutants check |
 | Line and branch coverage | 90% each | 99.79% of lines, 99.79% of branches | release 1.2, coverage check |
@@ -111,8 +111,11 @@ every own target. The weaknesses below stand; the figures are release 1.2's unle
   sinks").
 - **Throughput margin.** The rate at the envelope's round trip is 0.8006 in the sign-off bench (seed 1)
   and 0.8018 to 0.8045 with seeds 2 to 5, under 0.005 over the target. At 600 ns it is 0.789, below 0.8
-  (`runs/throughput_envelope.rst`). The specification's batch-end condition, m x (c - 1) <= 1, leaves
-  1 < m x (c - 1) < 1.6 without a stated bound.
+  (`runs/throughput_envelope.rst`). At the envelope only free batch ends keep 0.8: the specification
+  (Batch ends) states the rate there for m x (c - 1) <= 1 and batches of at least 512 x c lines, where c
+  is a batch's last chain and m the next batch's pairs per line. A batch end that holds ingest
+  (m x (c - 1) >= 1.6) is covered only up to the workload's 557 ns, and 1 < m x (c - 1) < 1.6 has no
+  stated rate.
 - **Setup margin.** Setup is met by 13.3 ps at SS after two ECO rounds (the swap stage found no path under
   3.0 ps). Much of what the repair fights is the nets that cross the two context-store banks on M6, the
   only horizontal layer over them below M8. The specification keeps signal routing on M1 to M7.
