@@ -115,10 +115,11 @@ The design also assumes two things of the NIC. It must return every line within 
 of the request, because after a core reset the engine counts every arriving line as stale for that long. Its
 mean round trip must stay at or below 590 ns for the engine to sustain four lines every five cycles
 (specification, Throughput), and at 590 ns only where batch ends are free: the last chain c of a batch
-and the next batch's pairs per line m keep m x (c - 1) <= 1, and each batch holds at least 512 x c lines.
-A batch end that holds ingest needs a mean round trip at or below 557 ns and at least 13.6 lines of batch
-per held cycle, and for 1 < m x (c - 1) < 1.6 no rate is stated (specification, Batch ends). ``scan_en``
-and ``test_mode`` must be low in functional use.
+and the next batch's pairs per line m keep m x (c - 1) <= 1, and each batch holds at least 512 + 560 x c
+lines. A batch end that holds ingest needs a mean round trip at or below 557 ns and at least 13.6 lines of
+batch for each cycle that the batch end costs in hold and second reads (19,800 lines for c = 4 and m = 1),
+and for 1 < m x (c - 1) < 1.6 no rate is stated. These bounds take single round trips within 50 cycles of
+their mean (specification, Batch ends). ``scan_en`` and ``test_mode`` must be low in functional use.
 
 Resets
 ------

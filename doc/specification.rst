@@ -253,31 +253,48 @@ tuples at the workload's round trip (loop 602 cycles, peak 0.85 lines per cycle)
 the end, that is 16,384 / (16,384 / 0.85 + 4 x 602 - 128) = 0.76 lines per cycle.
 
 With two batches open, the remaining cost comes from the pairs of the next batch, which wait in staging
-until the earlier batch's last beat has left. Let c be the length in lines of the earlier batch's last chain
-and m the number of next-batch pairs per line. The next batch's lines arrive from about one loop after the
-batch end, and the earlier batch finishes about c loops after it. In the c - 1 loops between, the next
-batch adds 0.8 x m x 640 x (c - 1) = 512 x m x (c - 1) pairs to staging. Ingest holds at 192 beats
-(768 pairs). The batch end is free when
+until the earlier batch's last beat has left. Let c be the length in lines of the earlier batch's last chain,
+m the number of next-batch pairs per line, R the mean round trip in cycles and P = 512 / (R + 12) the peak
+rate, never more than one line per cycle. Single round trips spread around R: the workload run's NIC model
+draws each within 50 cycles of its mean, and the bounds below take a spread of s = 50 cycles. The next
+batch's lines arrive from about one loop after the batch end, and the earlier batch finishes about c loops
+after it. In the c - 1 loops between, the next batch adds 0.8 x m x 640 x (c - 1) = 512 x m x (c - 1) pairs
+to staging at the mean. Ingest holds at 192 beats (768 pairs). The batch end is free when
 
-* m x (c - 1) <= 1, which keeps those pairs at 512 or fewer, a third below the hold, and
-* the next batch holds at least 512 x c lines, so that its own ``tlast`` does not arrive before the earlier
-  batch's last beat leaves (ingest stops after a second ``tlast``).
+* m x (c - 1) <= 1, which keeps those pairs at 512 or fewer at the mean. With the spread, the next batch's
+  first lines come back s cycles early, each line of the earlier batch's chain s cycles late, and about 10
+  cycles pass from the chain's last line to the batch's last beat, so the pairs reach
+  P x m x ((c - 1) x (R + 6) + (c + 1) x s + 16). For m x (c - 1) <= 1 that stays under 680 pairs at any
+  mean round trip, below the hold; and
+* the next batch holds at least 512 + 560 x c lines, so that its own ``tlast`` does not arrive before the
+  earlier batch's last beat leaves (ingest stops after a second ``tlast``). The next batch's tuples take
+  contexts as fast as contexts free, at P, so a batch of L lines has its ``tlast`` taken about L / P cycles
+  after the batch end. The earlier batch's last chain takes up to c x (R + s + 6) cycles, 6 of each loop
+  being the hop's own (``hop_cycles`` and the arbiter). P x (R + 56) is at most 556 lines at any mean round
+  trip, the most at R = 500 cycles, so 560 x c lines outlast the chain. The 512 lines more, one loop at the
+  peak, cover the cycles from the chain's last line to the batch's last beat and the unevenness in how fast
+  contexts free.
 
-At m x (c - 1) = 1.5 the pairs would reach the hold. When the first condition fails, ingest is held for
-about (c - 1) x 602 - 768 / (0.8 x m) cycles at the workload's round trip, which is positive once
-m x (c - 1) exceeds 960 / 602 = 1.6. The lines still in flight fill the last 64 beats of staging, and a next-batch
-line that then finds no room is dropped for refetch. It is not parked, because parking is one FIFO, and a
-next-batch line at its head would block the earlier batch's lines behind it until the boundary passed,
-which never happens. A dropped line at hop index h costs its probe h + 1 more line reads.
+At m x (c - 1) = 1.5 the pairs would reach the hold at the mean. When the first condition fails, ingest is
+held for about (c - 1) x 602 - 768 / (0.8 x m) cycles at the workload's mean round trip, which is positive
+once m x (c - 1) exceeds 960 / 602 = 1.6. With the spread the hold lasts up to
+(c - 1) x (R + 6) + (c + 1) x s + 16 - 768 / (P x m) cycles, by the same three terms as above. This grows
+with R when m x (c - 1) > 1.5, so its value at 557 ns (R = 590, P = 0.85) covers every shorter round trip.
+The lines still in flight fill the last 64 beats of staging, and a next-batch line that then finds no room
+is dropped for refetch. It is not parked, because parking is one FIFO, and a next-batch line at its head
+would block the earlier batch's lines behind it until the boundary passed, which never happens. At most
+512 - 256 / m lines are dropped, all the contexts less those whose pairs fit in the last 64 beats. A dropped
+line at hop index h costs its probe h + 1 more line reads, and each read takes 1 / P cycles of the engine's
+capacity.
 
-A held cycle has to be paid for by the margin of the peak rate over 0.8, and that margin depends on the
-round trip:
+A batch end's cost in cycles, the hold and the second reads, has to be paid for by the margin of the peak
+rate over 0.8, and that margin depends on the round trip:
 
-* At the workload's round trip (557 ns, loop 602 cycles, peak 0.85 lines per cycle) each held cycle must
+* At the workload's round trip (557 ns, loop 602 cycles, peak 0.85 lines per cycle) each cycle of cost must
   be paid for by about 0.8 x 0.85 / (0.85 - 0.8) = 13.6 lines of batch.
 * At the envelope (590 ns, loop 637 cycles) the peak with free batch ends is 512 / 637 = 0.804, the
-  target itself to within 0.005. Each held cycle would need about 0.8 x 0.804 / 0.004 = 160 lines of
-  batch or more, and the last row of the table below over 100,000 lines. At the envelope only a free batch
+  target itself to within 0.005. Each cycle of cost would need about 0.8 x 0.804 / 0.004 = 160 lines of
+  batch or more, and the last row of the table below over 200,000 lines. At the envelope only a free batch
   end keeps 0.8; a batch end that holds ingest lowers the rate there. The first part's table of the
   workload run (m x (c - 1) about 2.5) gives 0.769 at the envelope with batches of 20,480 tuples (run
   record "Throughput at the round-trip envelope", Traffic).
@@ -288,35 +305,39 @@ round trip:
    * - Last chain c
      - Next-batch pairs per line m
      - Ingest held at 557 ns
-     - Shortest batch for 0.8 at 557 ns
-     - Shortest batch for 0.8 at the envelope (590 ns)
+     - Batch for which 0.8 is stated at 557 ns
+     - Batch for which 0.8 is stated at the envelope (590 ns)
    * - 1
      - any
      - 0
-     - 512 lines
-     - 512 lines
+     - at least 1,072 lines
+     - at least 1,072 lines
    * - 3
      - 0.5
      - 0
-     - 1,536 lines
-     - 1,536 lines
+     - at least 2,192 lines
+     - at least 2,192 lines
    * - 4
      - 1
-     - about 850 cycles, and about 230 lines dropped for refetch
-     - about 15,100 lines (16,384 lines give 0.80)
+     - about 850 cycles at the mean round trip and up to about 1,150 with the spread; about 230 lines
+       dropped for refetch at the mean and up to 256
+     - at least 19,800 lines, 13.6 x (1,150 + 301)
      - none: the target is not stated
 
-In the last row about 230 next-batch lines are dropped at 557 ns, and their second reads cost about 265
-cycles of the engine's capacity on top of the hold. The table's figures follow from the formulas above.
+In the last row the second reads of up to 256 dropped one-line probes take about 301 cycles of the engine's
+capacity on top of the hold. The table's figures follow from the formulas above.
 
-The rate target is therefore stated as follows:
+The rate target is therefore stated as follows, for round trips within 50 cycles of their mean:
 
-* m x (c - 1) <= 1: for batches of at least 512 x c lines, at any mean round trip up to the envelope
+* m x (c - 1) <= 1: for batches of at least 512 + 560 x c lines, at any mean round trip up to the envelope
   (590 ns).
-* 1 < m x (c - 1) < 1.6: not stated at any round trip. The hold formula gives no held cycle, yet the
-  next batch's pairs come within a third of the hold or reach it, and no bound is derived.
-* m x (c - 1) >= 1.6: for batches of at least 13.6 lines per held cycle, and only at mean round trips up
-  to the workload's 557 ns. Between 557 ns and the envelope the target is not stated for such batch ends.
+* 1 < m x (c - 1) < 1.6: not stated at any round trip. The hold formula gives no held cycle at the mean
+  round trip, yet the next batch's pairs come within a third of the hold or reach it, and no bound is
+  derived.
+* m x (c - 1) >= 1.6: only at mean round trips up to the workload's 557 ns, for batches of at least 13.6
+  lines for each cycle of the batch end's cost, that is the hold with the spread at 557 ns and 1 / 0.85
+  cycles for each second read (19,800 lines for c = 4 and m = 1). Between 557 ns and the envelope the
+  target is not stated for such batch ends.
 
 Buffers and thresholds
 ----------------------

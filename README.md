@@ -112,10 +112,12 @@ every own target. The weaknesses below stand; the figures are release 1.2's unle
 - **Throughput margin.** The rate at the envelope's round trip is 0.8006 in the sign-off bench (seed 1)
   and 0.8018 to 0.8045 with seeds 2 to 5, under 0.005 over the target. At 600 ns it is 0.789, below 0.8
   (`runs/throughput_envelope.rst`). At the envelope only free batch ends keep 0.8: the specification
-  (Batch ends) states the rate there for m x (c - 1) <= 1 and batches of at least 512 x c lines, where c
-  is a batch's last chain and m the next batch's pairs per line. A batch end that holds ingest
-  (m x (c - 1) >= 1.6) is covered only up to the workload's 557 ns, and 1 < m x (c - 1) < 1.6 has no
-  stated rate.
+  (Batch ends) states the rate there for m x (c - 1) <= 1 and batches of at least 512 + 560 x c lines,
+  where c is a batch's last chain and m the next batch's pairs per line. A batch end that holds ingest
+  (m x (c - 1) >= 1.6) is covered only up to the workload's 557 ns, with at least 13.6 lines of batch
+  for each cycle of hold and second reads (19,800 lines for c = 4 and m = 1), and 1 < m x (c - 1) < 1.6
+  has no stated rate. The bounds take single round trips within 50 cycles of their mean. They are
+  derived from the loop model; no project run measures them at their batch lengths.
 - **Setup margin.** Setup is met by 13.3 ps at SS after two ECO rounds (the swap stage found no path under
   3.0 ps). Much of what the repair fights is the nets that cross the two context-store banks on M6, the
   only horizontal layer over them below M8. The specification keeps signal routing on M1 to M7.
